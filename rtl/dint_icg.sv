@@ -1,0 +1,15 @@
+module dint_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK (clk),
+    .GATE(enable),
+    .SCE (scan_en),
+    .GCLK(gclk)
+  );
+
+endmodule
