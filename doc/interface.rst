@@ -164,6 +164,8 @@ A burst is a tag beat followed by exactly L LLR beats, where L is the channel LL
      - burst complete and queued for assembly
      - ``COMPLETE``
 
+Where both ``DISABLED`` and ``BAD_TAG`` apply to one tag beat, only ``DISABLED`` is counted. A tag beat that truncates an open burst is then handled as a tag beat on an idle lane, so it can count a second event.
+
 A dropped burst releases its pages and is never emitted, in whole or in part. A burst that is complete is always emitted. Clearing ``CTRL.ENABLE`` refuses new bursts at their tag beat, and bursts already open complete normally.
 
 The sender must follow three rules.
@@ -179,7 +181,7 @@ The store holds 64 pages of 64 words. A word holds five LLRs in bits 29 to 0, wi
 
 Word w of a burst lies in logical page w/64 and in group g = w/8. It is stored in macro (w mod 8) XOR h(g), where h(g) is bits 9 to 7 of g × 40503, at row 8p + (w mod 64)/8, where p is the physical page of logical page w/64.
 
-Every burst that opens owns a descriptor slot, whose number is the burst's first physical page. The slot is four words of ``u_desc`` at row 4s to 4s+3. Word k holds the physical pages of logical pages 5k to 5k+4 in bits 29 to 0, page 5k+m in bits 6m+5 to 6m. Bits 31 and 30 of words 0, 1 and 2 hold tag bits 1 and 0, 3 and 2, and 5 and 4. Bits 31 and 30 of word 3 are zero. L and the page count are taken from the waveform entry, which cannot change while the burst is in flight.
+Every burst that writes its first word owns a descriptor slot, whose number is the burst's first physical page. The slot is four words of ``u_desc`` at row 4s to 4s+3. Word k holds the physical pages of logical pages 5k to 5k+4 in bits 29 to 0, page 5k+m in bits 6m+5 to 6m. Bits 31 and 30 of words 0, 1 and 2 hold tag bits 1 and 0, 3 and 2, and 5 and 4. Bits 31 and 30 of word 3 are zero. L and the page count are taken from the waveform entry, which cannot change while the burst is in flight.
 
 Transmit
 --------
@@ -456,7 +458,7 @@ A parity symbol of couple n is kept when its bit of ``KEEP`` for couple n mod P 
 * Reserved bits are zero.
 * No burst that uses the entry is in flight.
 
-A commit with ``VALID`` clear is checked only for the last rule, and makes the entry invalid. A burst is in flight from the look-up of its tag beat until its last couple is sent or it is dropped. When a commit and a tag beat for the same entry reach the table in the same core cycle, the tag beat is taken first, so the commit is refused and the burst uses the old entry.
+A commit with ``VALID`` clear is checked only for the last rule, and makes the entry invalid. A burst is in flight from the look-up of its tag beat until it is dropped or its last couple leaves the assembler for the transmit queue. The last couple leaves the assembler at the latest when it is sent, so a commit is never refused for a burst whose last couple has been sent. When a commit and a tag beat for the same entry reach the table in the same core cycle, the tag beat is taken first, so the commit is refused and the burst uses the old entry.
 
 Codeword order
 --------------

@@ -8,11 +8,9 @@ gds = "build/flow/results/sky130hd/dint/base/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[mode]]
 name = "func"
