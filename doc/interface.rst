@@ -338,6 +338,8 @@ An access completes with ``apb_pslverr`` high, and has no effect, in these cases
 
 The counters are 16 bits and wrap. A write of any value to a counter register clears both of its halves. ``STATUS.IDLE`` is set when no burst is open on either lane, none is stored or queued, and the assembler and transmit queue are empty. ``STATUS.FREE_PAGES`` counts free pages, 64 when idle.
 
+A read of ``COMMIT`` returns zero. Writes to ``ID``, ``STATUS`` and ``TABLE`` are ignored, and ``apb_pstrb`` is ignored on reads, both without error. An address that is not word aligned counts as unmapped. When a counter clear and a counted event fall in the same core cycle, the counter ends at 1. When an event sets a bit of ``IRQ_STATUS`` in the cycle of a write that clears it, the bit stays set. A ``CREDIT`` write with ``START`` clear keeps the count, and no couple is sent in the cycle of any ``CREDIT`` write.
+
 .. list-table:: IRQ_STATUS bits
    :header-rows: 1
 
@@ -488,7 +490,7 @@ Resets
 While ``rst_n`` is low, ``tx_valid`` is low and the transmit outputs are zero. The core raises its ready flag one core cycle after it leaves reset. The flag reaches ``pclk`` and each ``rxclkN`` through two-flop synchronizers.
 
 * An APB access that starts while ``rst_n`` is low, or within 8 ``pclk`` cycles after it rises, may complete with ``apb_pslverr`` and then has no effect. One that starts later completes normally. One that is in progress when ``rst_n`` falls completes with ``apb_pslverr`` or completes normally, and has no effect beyond its own.
-* While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and no access is accepted. An access cut by ``presetn`` may or may not take effect, and changes nothing else.
+* While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and no access is accepted. An access that starts in the first two ``pclk`` cycles after ``presetn`` rises is held until the synchronizers have filled, and then completes normally. An access cut by ``presetn`` may or may not take effect, and changes nothing else.
 * Lane beats are discarded until the ready flag reaches the lane clock. After any reset, a lane starts at its next tag beat.
 * The ``credit_rtn`` edge detector takes the present level as its reference when the core leaves reset, so a level held through reset adds no credit.
 
