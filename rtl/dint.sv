@@ -1,5 +1,5 @@
 module dint #(
-  parameter int WIN_DEPTH = 16
+  parameter int WIN_DEPTH = 8
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

@@ -410,8 +410,6 @@ module dint_asm_tb #(
   int    seed;
 
   task automatic run_one(input int index);
-    int previous;
-    previous = u_tx.bursts_done;
     llrs += entry_l[index];
     send_burst(index, 1'($urandom));
     drain(200000);
