@@ -122,7 +122,7 @@ All inputs are sampled on the rising edge of the clock in the last column. Outpu
      - south
      - scan shift clock of each chain
 
-In functional mode ``scan_en`` and ``test_mode`` are held low. Until the scan chains are stitched, ``scan_out`` is driven low.
+In functional mode ``scan_en`` and ``test_mode`` are held low, and ``scan_out`` carries the last flop of each scan chain, which has no functional meaning.
 
 Lane receive
 ------------

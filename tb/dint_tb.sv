@@ -519,7 +519,6 @@ module dint_tb;
   function automatic void tx_sample();
     valid_history = {valid_history[62:0], tx_valid};
     if ($countones(valid_history) > peak_best) peak_best = $countones(valid_history);
-    if (scan_out != 8'h00) fail("scan_out not low in functional mode");
     if (!tx_valid) begin
       if (tx_data != '0 || tx_sob || tx_eob || tx_tag != '0) begin
         fail($sformatf("transmit outputs not zero while tx_valid is low: data %09x sob %0d eob %0d tag %0d", tx_data,
@@ -1087,6 +1086,22 @@ module dint_tb;
     quiesce();
     check_counters();
     check_idle("after back-to-back short bursts");
+
+    // equal bursts on both lanes whose last beats meet, the lane 1 phase slipped each time
+    for (int k = 0; k < 24; k++) begin
+      index = k % 8;
+      rx_slip[1] = 0.9 * k;
+      core_cycles(6);
+      @(negedge rxclk0);
+      if (k % 2 == 1) queue_idle(0, 1);
+      queue_burst(0, index, 0);
+      queue_burst(1, index, 0);
+      wait_lanes();
+      core_cycles(30);
+      wait_emitted(20000.0);
+    end
+    check_counters();
+    check_idle("after bursts that complete together");
   endtask
 
   bit pulse_done;
@@ -1248,13 +1263,13 @@ module dint_tb;
 
     // commits of entry 11 swept across tag look-ups of entry 0, with entry 15 a bit away
     commit(15, dint_tb_entry::legal(1, 30, 0, 0, 0));
-    for (int step = 0; step < 24; step++) begin
+    for (int step = 0; step < 50; step++) begin
       wait_lane(1);
-      e = dint_tb_entry::legal(step % 8, 4 + step, 0, 0, step % 4);
+      e = dint_tb_entry::legal(step % 8, 4 + step % 24, 0, 0, step % 4);
       for (int k = 0; k < 4; k++) reg_write(REG_STAGE0 + 12'(4 * k), dint_tb_entry::word(e, k));
       rx_slip[1] = core_period / 3.0;
       core_cycles(4);
-      delay = last_old - 1 + step % 4;
+      delay = last_old - 5 + step % 10;
       fork
         begin
           if (delay > 0) #(rx_period[1] * delay);
@@ -1809,9 +1824,9 @@ module dint_tb;
     check_counters();
     check_irq("after invalid tags");
 
-    // on each lane a gap just below the idle limit and one above it, at odd limits
-    for (int round = 0; round < 2; round++) begin
-      limit = round == 0 ? 61 : 301;
+    // on each lane a gap just below the idle limit and one above it, at several limits
+    for (int round = 0; round < 4; round++) begin
+      limit = round == 0 ? 61 : round == 1 ? 65 : round == 2 ? 100 : 301;
       below = int'(0.85 * limit * core_period / rx_period[1]);
       above = int'(2.0 * limit * core_period / rx_period[0]) + 10;
       set_timeout(limit);
