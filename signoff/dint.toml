@@ -19,3 +19,61 @@ sdc = ["constraints/dint_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dint_shift.sdc"]
+
+# interrupt: the chip's interrupt controller samples irq on core_clk and leaves it half a cycle
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 6.667]
+
+# scan shift at 40 ns in every domain: the lanes and the transmit port face the tester,
+# which gets 40% of the shift period on each side, as on the scan ports
+[[timing.port]]
+name = "rx0_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "rx1_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+# the tester drives scan_in and samples scan_out with 40% of the shift period on each side
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+# the macros' typical view limits input slew on these pins to 0.04 ns, which no cell meets;
+# the SDC's own limit of 1.0 ns holds them instead
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns input slew limit is below any kit cell's output slew"
+
+# scan flops replace every flop at the floorplan and the chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"

@@ -1,0 +1,79 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD = build/flow
+RESULTS = $(BUILD)/results/sky130hd/dint/base
+NUM_CORES ?= 8
+CONFIG ?= $(CURDIR)/flow/config.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
+  $(ORFS_ARGS)
+
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(BUILD)/lib/$(macro)_TT_1p8V_25C.lib)
+RTL = $(wildcard $(shell sed -n 's|^ *"\(rtl/.*\.sv\)".*|\1|p' design.json))
+
+# inputs of each stage, by content
+SYNTH_INPUTS = design.json flow/config.mk constraints/*.sdc
+FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/hold_fences.tcl flow/release_fences.tcl flow/detail_place.tcl flow/padding.tcl flow/fences.tcl
+
+.PHONY: all synth floorplan place report early check-floorplan clean FORCE
+
+all: place
+
+# The RTL is mirrored by content into the build, so that the flow's own timestamps only see real changes.
+$(BUILD)/src/%.sv: FORCE
+	@mkdir -p $(dir $@)
+	@cmp -s rtl/$*.sv $@ || cp rtl/$*.sv $@
+
+# The macros' typical Liberty limits input slew to 0.04 ns, which no cell meets. The flow reads a copy
+# without that limit, and the constraints set the design's own.
+$(BUILD)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# A stage whose scripts or settings changed is cleared, so that it and the stages after it run again.
+$(BUILD)/stamps/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $(STAGE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/stamps/synth.sum: STAGE_INPUTS = $(SYNTH_INPUTS)
+$(BUILD)/stamps/floorplan.sum: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
+$(BUILD)/stamps/place.sum: STAGE_INPUTS = $(PLACE_INPUTS)
+
+$(BUILD)/stamps/synth.done: $(BUILD)/stamps/synth.sum
+	$(ORFS) clean_synth
+	@touch $@
+$(BUILD)/stamps/floorplan.done: $(BUILD)/stamps/floorplan.sum
+	$(ORFS) clean_floorplan
+	@touch $@
+$(BUILD)/stamps/place.done: $(BUILD)/stamps/place.sum
+	$(ORFS) clean_place
+	@touch $@
+
+synth: $(addprefix $(BUILD)/src/,$(notdir $(RTL))) $(SRAM_LIBS) $(BUILD)/stamps/synth.done
+	$(ORFS) synth
+
+floorplan: synth $(BUILD)/stamps/floorplan.done
+	$(ORFS) floorplan
+
+place: floorplan $(BUILD)/stamps/place.done
+	$(ORFS) place
+
+# placed timing at the slow corner in the functional mode, cells by unit, and a layout picture
+report: place
+	@mkdir -p $(BUILD)/reports
+	DINT_ODB=$(RESULTS)/3_place.odb DINT_SDC=constraints/dint_func.sdc DINT_DEF=$(BUILD)/reports/3_place.def \
+	  openroad -exit -no_splash -threads 4 flow/report.tcl | tee $(BUILD)/reports/3_place_report.txt
+	DINT_DEF=$(BUILD)/reports/3_place.def DINT_PNG=$(BUILD)/reports/3_place.png klayout -zz -r flow/image.py
+
+# constraints and taps on the placed database, in every mode and corner
+early: place
+	signoff run signoff/dint.toml --early $(RESULTS)/3_place.odb
+
+check-floorplan: place
+	DINT_ODB=$(RESULTS)/3_place.odb openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,3 @@
+# every flop becomes its scan equivalent before the core is sized, so the 45% includes them
+set_dft_config -max_length 2000 -clock_mixing no_mix
+scan_replace

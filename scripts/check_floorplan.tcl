@@ -1,0 +1,245 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+set ::env(DINT_ROOT) $root
+source $root/flow/setup.tcl
+
+set odb [expr {[info exists ::env(DINT_ODB)] ? $::env(DINT_ODB) : "$root/build/flow/results/sky130hd/dint/base/3_place.odb"}]
+
+# The utilization is counted as the floorplan tool sizes the core (every instance but taps and
+# fill, macros included). Port and repair buffers from placement may add up to 2 points.
+set target_utilization 45.0
+set utilization_tolerance 2.0
+set target_aspect 1.6
+set aspect_tolerance 0.01
+set signal_top_layer met4
+set supply_layer met5
+
+set misses {}
+proc miss {text} {
+  global misses
+  lappend misses $text
+  puts "MISS $text"
+}
+
+# flow settings
+set settings {}
+set config [open $root/flow/config.mk]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+
+foreach {name expected} [list CORE_UTILIZATION [expr {int($target_utilization)}] CORE_ASPECT_RATIO [expr {1.0 / $target_aspect}] MAX_ROUTING_LAYER $signal_top_layer] {
+  if {![dict exists $settings $name]} {
+    miss "settings: $name is not set in flow/config.mk"
+  } elseif {[string is double -strict $expected] ? abs([dict get $settings $name] - $expected) > 1e-6 : [dict get $settings $name] ne $expected} {
+    miss "settings: $name is [dict get $settings $name], expected $expected"
+  }
+}
+
+if {![file exists $odb]} {
+  miss "database: $odb does not exist"
+  exit 1
+}
+read_db $odb
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+lassign [dint::core] core_x0 core_y0 core_x1 core_y1
+set die [$block getDieArea]
+
+# utilization and outline
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) * $units * $units}]
+set utilization [expr {100.0 * $used / $core_area}]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+  miss [format "utilization: %.1f%% of the core, expected %.1f%% +/- %.1f" $utilization $target_utilization $utilization_tolerance]
+}
+set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+if {abs($aspect - $target_aspect) > $aspect_tolerance * $target_aspect} {
+  miss [format "outline: core aspect %.3f, expected %.2f" $aspect $target_aspect]
+}
+
+# macro rows and orientations
+set north {}
+set south {}
+foreach index {0 1 2 3 4 5 6 7} {
+  if {[catch {dint::store $index} inst]} {
+    miss "macros: $inst"
+    continue
+  }
+  set expected [expr {$index < 4 ? "MX" : "R0"}]
+  if {[$inst getOrient] ne $expected} {
+    miss "macros: [$inst getName] is [$inst getOrient], expected $expected"
+  }
+  if {$index < 4} {
+    lappend north $inst
+  } else {
+    lappend south $inst
+  }
+}
+set macros [concat $north $south]
+if {[catch {dint::desc} desc]} {
+  miss "macros: $desc"
+} else {
+  lappend macros $desc
+  if {[$desc getOrient] ne "R0"} {
+    miss "macros: [$desc getName] is [$desc getOrient], expected R0"
+  }
+}
+foreach inst $macros {
+  if {![$inst isFixed]} {
+    miss "macros: [$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+  set top [dint::dbu [[$inst getBBox] yMax]]
+  set offset [expr {fmod($top - $dint::macro_offset, $dint::macro_pitch)}]
+  if {min($offset, $dint::macro_pitch - $offset) > 0.001} {
+    miss [format "macros: [$inst getName] top edge %.3f is not %.1f um above a multiple of %.1f um" $top $dint::macro_offset $dint::macro_pitch]
+  }
+}
+
+# keep-outs: a soft blockage over the channel between neighbours in each row, and no cell in a macro halo
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend soft [$blockage getBBox]
+  }
+}
+foreach row [list $north $south] {
+  set row [lsort -command [list apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}] $row]
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    set x0 [[$west getBBox] xMax]
+    set x1 [[$east getBBox] xMin]
+    if {$x1 - $x0 > [dint::um [expr {$dint::macro_gap * 1.5}]]} {
+      continue
+    }
+    set covered 0
+    foreach box $soft {
+      if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= [[$west getBBox] yMin] && [$box yMax] >= [[$west getBBox] yMax]} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      miss "keep-outs: no soft blockage over the channel between [$west getName] and [$east getName]"
+    }
+  }
+}
+set halo [dint::um $dint::macro_halo]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      miss "keep-outs: [$inst getName] lies within $dint::macro_halo um of [$macro getName]"
+    }
+  }
+}
+
+# pins by edge
+proc edge_of {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box yMax] == [$die yMax]} { return north }
+  return inside
+}
+set expected_edge {}
+foreach port [concat [dint::lane_ports 0] [dint::lane_ports 1]] {
+  dict set expected_edge $port west
+}
+foreach port [concat [dint::transmit_ports] credit_rtn] {
+  dict set expected_edge $port east
+}
+foreach port [dint::south_ports] {
+  dict set expected_edge $port south
+}
+lassign [dint::corridor_span] corridor_west corridor_east
+set middle [expr {($core_y0 + $core_y1) / 2.0}]
+set mid_band [expr {0.1 * ($core_y1 - $core_y0)}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $supply_layer} {
+          miss "layers: supply pin $name has a shape on [[$box getTechLayer] getName], expected $supply_layer"
+        }
+      }
+    }
+    continue
+  }
+  if {![dict exists $expected_edge $name]} {
+    miss "pins: $name belongs to no interface"
+    continue
+  }
+  if {![llength [$bterm getBPins]] || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    miss "pins: $name is not placed"
+    continue
+  }
+  set edge [edge_of $bterm]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {$edge ne [dict get $expected_edge $name]} {
+    miss "pins: $name is on the $edge edge, expected [dict get $expected_edge $name]"
+  } elseif {$edge eq "south"} {
+    set x [dint::dbu [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {$x < $corridor_west || $x > $corridor_east} {
+      miss [format "pins: %s at x %.2f is outside the corridor (%.2f to %.2f)" $name $x $corridor_west $corridor_east]
+    }
+  } else {
+    set y [dint::dbu [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {abs($y - $middle) > $mid_band} {
+      miss [format "pins: %s at y %.2f is not at mid-height (%.2f +/- %.2f)" $name $y $middle $mid_band]
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $signal_top_layer] getRoutingLevel]} {
+        miss "layers: signal pin $name is on [[$box getTechLayer] getName], above $signal_top_layer"
+      }
+    }
+  }
+}
+
+# scan: every flop is a scan flop; once stitched, one chain for each scan_in bit
+set flops 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__(s?)e?df} $name -> scan]} {
+    continue
+  }
+  incr flops
+  if {$scan eq ""} {
+    miss "scan: [$inst getName] is a $name, not a scan flop"
+  }
+}
+if {!$flops} {
+  miss "scan: the database has no flops"
+}
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {[string match "scan_in*" [$bterm getName]] && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]]} {
+    incr chains
+  }
+}
+if {$chains && $chains != 8} {
+  miss "scan: $chains chains are stitched, expected 8"
+} elseif {!$chains} {
+  puts "note: scan chains are not stitched yet, so their count is not checked"
+}
+
+puts [format "check_floorplan: %s, utilization %.1f%%, core %.1f x %.1f um, %d flops, %d misses" \
+  [file tail $odb] $utilization [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $flops [llength $misses]]
+exit [expr {[llength $misses] ? 1 : 0}]
