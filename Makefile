@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 BUILD = build/flow
 RESULTS = $(BUILD)/results/sky130hd/dint/base
 NUM_CORES ?= 8
@@ -17,7 +18,7 @@ SYNTH_INPUTS = design.json flow/config.mk constraints/*.sdc
 FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/hold_fences.tcl flow/release_fences.tcl flow/detail_place.tcl flow/padding.tcl flow/fences.tcl
 
-.PHONY: all synth floorplan place report early check-floorplan clean FORCE
+.PHONY: all synth floorplan place report early check-floorplan bench ci clean FORCE
 
 all: place
 
@@ -74,6 +75,16 @@ early: place
 
 check-floorplan: place
 	DINT_ODB=$(RESULTS)/3_place.odb openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
+
+# the bench on the RTL, through the sign-off command
+bench:
+	signoff run signoff/dint.toml --only lock,design,bench --out build/signoff/bench
+
+# the landing checks: function, model gate, flow through placement, constraints, floorplan
+ci:
+	scripts/ci.sh
+
+include model/Makefile.inc
 
 clean:
 	rm -rf $(BUILD)

@@ -15,3 +15,6 @@ foreach fence [dint_fences] {
   }
   puts [format "dint fence %s: %d cells in (%.2f %.2f) (%.2f %.2f)" $name [llength $cells] $x0 $y0 $x1 $y1]
 }
+
+# buffers added by placement repair come without supply connections
+global_connect

@@ -105,6 +105,49 @@ foreach inst $macros {
   }
 }
 
+# macro legality: inside the core, on the manufacturing grid, no overlap
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[dint::dbu [$box xMin]] < $core_x0 - 0.001 || [dint::dbu [$box yMin]] < $core_y0 - 0.001 ||
+      [dint::dbu [$box xMax]] > $core_x1 + 0.001 || [dint::dbu [$box yMax]] > $core_y1 + 0.001} {
+    miss "macros: [$inst getName] lies outside the core"
+  }
+  if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+    miss "macros: [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst || [string compare [$other getName] [$inst getName]] <= 0} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      miss "macros: [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# supplies: every power and ground pin of every instance is on a supply net
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+      incr unconnected
+      if {$unconnected <= 5} {
+        miss "supplies: [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+if {$unconnected > 5} {
+  miss "supplies: [expr {$unconnected - 5}] more unconnected supply pins"
+}
+
 # keep-outs: a soft blockage over the channel between neighbours in each row, and no cell in a macro halo
 set soft {}
 foreach blockage [$block getBlockages] {

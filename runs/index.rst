@@ -1,0 +1,63 @@
+Runs
+====
+
+Every run that decided something, in order. Slacks are at ss with 5% OCV and the specification's uncertainty; before the clock tree they use ideal clocks. Area is the standard-cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - model
+     - 20446e5
+     - window sweep, storage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``model.rst``
+   * - synth1
+     - c035fb0
+     - synthesis, WIN_DEPTH 16
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 66,380
+     - 782,000
+     - ``synth1.rst``
+   * - place1
+     - c035fb0
+     - detailed placement
+     - -10.98
+     - -1,835
+     - +0.39
+     - not routed
+     - not run
+     - 75,512
+     - 1,006,167
+     - ``place1.rst``
+   * - place2
+     - c79bed3
+     - detailed placement
+     - -1.51
+     - -26.5
+     - +0.34
+     - not routed
+     - not run
+     - 55,075
+     - 756,979
+     - ``place2.rst``
