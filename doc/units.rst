@@ -43,7 +43,7 @@ Units and owners of each signal
 Macro wrappers
 --------------
 
-``dint_sram`` has a write port and a read port on one clock. ``wr_en``, ``wr_addr`` and ``wr_data`` sampled on rising edge E write the word. ``rd_en`` and ``rd_addr`` sampled on rising edge E give ``rd_data`` from just after rising edge E+1, held until the next read's data arrives. A word written at edge E can be read by a read sampled at edge E+1 or later.
+``dint_sram`` has a write port and a read port on one clock. ``wr_en``, ``wr_addr`` and ``wr_data`` sampled on rising edge E write the word. ``rd_en`` and ``rd_addr`` sampled on rising edge E give ``rd_data`` from just after rising edge E+1 until rising edge E+2. It is not held longer, because the macro drives unknown data after each rising edge of a read. A word written at edge E can be read by a read sampled at edge E+1 or later.
 
 .. list-table::
    :header-rows: 1
@@ -116,12 +116,34 @@ Ingest to assembler
      - asm to wft
      - 1, 5
      - read of one entry
-   * - ``ent_n``, ``ent_p``, ``ent_keep``, ``ent_r``, ``ent_c``, ``ent_l``
+   * - ``ent_n``, ``ent_p``, ``ent_keep``, ``ent_r``, ``ent_l``
      - wft to asm
-     - 12, 4, 32, 13, 13, 13
+     - 12, 4, 32, 13, 13
      - the entry's fields, registered, from the cycle after ``ent_req`` until the next request
+   * - ``ent_kept``
+     - wft to asm
+     - 3
+     - K, the parity symbols kept in couple 0 (set bits of ``KEEP`` bits 3 to 0), registered like the fields
+   * - ``ent_step``, ``ent_pair_wrap``
+     - wft to asm
+     - 12, 14
+     - C and 2C - (L - 1) in base 5, derived at commit, registered like the fields
+   * - ``ent_parity_step``, ``ent_parity_wrap``
+     - wft to asm
+     - 14, 14
+     - K C and K C - (L - 1) in base 5, derived at commit, registered like the fields
+   * - ``ent_parity_start``
+     - wft to asm
+     - 56
+     - channel index of codeword index 2N + k in base 5, for k from 0 to 3 in bits 14k+13 to 14k, derived at commit
+   * - ``ent_parity_left``
+     - wft to asm
+     - 12
+     - R - 1 - (2N mod R), the rows before the first parity index wraps to the next column, derived at commit
 
 The descriptor of a burst is written before it enters the queue, whether or not the assembler takes it from ``cmp_*``.
+
+A channel index j in base 5 holds j / 5 in bits 13 to 3 and j mod 5 in bits 2 to 0. The two wrap steps are negative and are held modulo 5 × 2048. Added to an index, a wrap step gives the index that a step past row R - 1 reaches in the next column. The derived fields are defined for entries with ``VALID`` set.
 
 Assembler to transmit
 ---------------------

@@ -103,8 +103,14 @@ module dint #(
   logic [3:0]       ent_p;
   logic [31:0]      ent_keep;
   logic [12:0]      ent_r;
-  logic [12:0]      ent_c;
   logic [12:0]      ent_l;
+  logic [2:0]       ent_kept;
+  logic [11:0]      ent_step;
+  logic [13:0]      ent_pair_wrap;
+  logic [13:0]      ent_parity_step;
+  logic [13:0]      ent_parity_wrap;
+  logic [3:0][13:0] ent_parity_start;
+  logic [11:0]      ent_parity_left;
 
   // assembler to transmit
   logic             cp_valid;
@@ -356,8 +362,14 @@ module dint #(
     .ent_p       (ent_p),
     .ent_keep    (ent_keep),
     .ent_r       (ent_r),
-    .ent_c       (ent_c),
     .ent_l       (ent_l),
+    .ent_kept    (ent_kept),
+    .ent_step    (ent_step),
+    .ent_pair_wrap   (ent_pair_wrap),
+    .ent_parity_step (ent_parity_step),
+    .ent_parity_wrap (ent_parity_wrap),
+    .ent_parity_start(ent_parity_start),
+    .ent_parity_left (ent_parity_left),
     .ret_valid   (ret_valid),
     .ret_entry   (ret_entry),
     .lk_req      (lk_req),
@@ -482,8 +494,14 @@ module dint #(
     .ent_p       (ent_p),
     .ent_keep    (ent_keep),
     .ent_r       (ent_r),
-    .ent_c       (ent_c),
     .ent_l       (ent_l),
+    .ent_kept    (ent_kept),
+    .ent_step    (ent_step),
+    .ent_pair_wrap   (ent_pair_wrap),
+    .ent_parity_step (ent_parity_step),
+    .ent_parity_wrap (ent_parity_wrap),
+    .ent_parity_start(ent_parity_start),
+    .ent_parity_left (ent_parity_left),
     .st_rd_en    (st_rd_en),
     .st_rd_addr  (st_rd_addr),
     .st_rd_data  (st_rd_data),

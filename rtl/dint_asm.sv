@@ -23,8 +23,14 @@ module dint_asm #(
   input  logic [3:0]        ent_p,
   input  logic [31:0]       ent_keep,
   input  logic [12:0]       ent_r,
-  input  logic [12:0]       ent_c,
   input  logic [12:0]       ent_l,
+  input  logic [2:0]        ent_kept,
+  input  logic [11:0]       ent_step,
+  input  logic [13:0]       ent_pair_wrap,
+  input  logic [13:0]       ent_parity_step,
+  input  logic [13:0]       ent_parity_wrap,
+  input  logic [3:0][13:0]  ent_parity_start,
+  input  logic [11:0]       ent_parity_left,
 
   output logic              cp_valid,
   input  logic              cp_ready,
@@ -58,18 +64,27 @@ module dint_asm #(
   logic              word_valid;
   logic [1:0]        word_index;
 
+  logic              gen_idle;
+  logic              direct;
   logic              nx_valid;
   logic              nx_take;
-  logic [11:0]       nx_n;
-  logic [3:0]        nx_p;
-  logic [31:0]       nx_keep;
-  logic [12:0]       nx_r;
-  logic [4:0]        nx_pages;
-  logic [7:0][13:0]  nx_delta;
-  logic [3:0][12:0]  nx_start_im;
-  logic [3:0][13:0]  nx_start_j;
+  logic [11:0]       st_last;
+  logic [3:0]        st_phase_last;
+  logic [31:0]       st_keep;
+  logic [2:0]        st_kept;
+  logic [4:0]        st_pages;
+  logic [13:0]       st_step_pair;
+  logic [13:0]       st_wrap_pair;
+  logic [13:0]       st_step_parity;
+  logic [13:0]       st_wrap_parity;
+  logic [1:0][11:0]  st_reload_pair;
+  logic [3:0][11:0]  st_reload_parity;
+  logic [5:0][13:0]  st_channel;
+  logic [5:0][11:0]  st_left;
+  logic [5:0][13:0]  st_next_channel;
+  logic [5:0][11:0]  st_next_left;
 
-  logic [1:0]        gen_ctx;
+  logic [1:0]        map_ctx;
   logic [119:0]      gen_map;
 
   logic              ent_valid;
@@ -81,6 +96,8 @@ module dint_asm #(
   logic              ent_sob;
   logic              ent_eob;
   logic [1:0]        ent_ctx;
+  logic [5:0][5:0]   ent_peer;
+  logic [5:0][5:0]   ent_same;
   logic              win_enter;
 
   logic              win_valid;
@@ -98,69 +115,94 @@ module dint_asm #(
   logic [1:0]        ret_ctx;
 
   dint_asm_load u_load (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .cmp_valid   (cmp_valid),
-    .cmp_tag     (cmp_tag),
-    .cmp_take    (cmp_take),
-    .bq_valid    (bq_valid),
-    .bq_slot     (bq_slot),
-    .bq_tag      (bq_tag),
-    .bq_pop      (bq_pop),
-    .ent_req     (ent_req),
-    .ent_index   (ent_index),
-    .ent_n       (ent_n),
-    .ent_p       (ent_p),
-    .ent_keep    (ent_keep),
-    .ent_r       (ent_r),
-    .ent_c       (ent_c),
-    .ent_l       (ent_l),
-    .desc_rd_en  (desc_rd_en),
-    .desc_rd_addr(desc_rd_addr),
-    .ctx_free    (!busy[load_ptr]),
-    .take        (take),
-    .take_cmp    (take_cmp),
-    .take_tag    (take_tag),
-    .word_valid  (word_valid),
-    .word_index  (word_index),
-    .nx_valid    (nx_valid),
-    .nx_take     (nx_take),
-    .nx_n        (nx_n),
-    .nx_p        (nx_p),
-    .nx_keep     (nx_keep),
-    .nx_r        (nx_r),
-    .nx_pages    (nx_pages),
-    .nx_delta    (nx_delta),
-    .nx_start_im (nx_start_im),
-    .nx_start_j  (nx_start_j)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cmp_valid       (cmp_valid),
+    .cmp_tag         (cmp_tag),
+    .cmp_take        (cmp_take),
+    .bq_valid        (bq_valid),
+    .bq_slot         (bq_slot),
+    .bq_tag          (bq_tag),
+    .bq_pop          (bq_pop),
+    .ent_req         (ent_req),
+    .ent_index       (ent_index),
+    .ent_n           (ent_n),
+    .ent_p           (ent_p),
+    .ent_keep        (ent_keep),
+    .ent_r           (ent_r),
+    .ent_l           (ent_l),
+    .ent_kept        (ent_kept),
+    .ent_step        (ent_step),
+    .ent_pair_wrap   (ent_pair_wrap),
+    .ent_parity_step (ent_parity_step),
+    .ent_parity_wrap (ent_parity_wrap),
+    .ent_parity_start(ent_parity_start),
+    .ent_parity_left (ent_parity_left),
+    .desc_rd_en      (desc_rd_en),
+    .desc_rd_addr    (desc_rd_addr),
+    .ctx_free        (!busy[load_ptr]),
+    .take            (take),
+    .take_cmp        (take_cmp),
+    .take_tag        (take_tag),
+    .word_valid      (word_valid),
+    .word_index      (word_index),
+    .gen_idle        (gen_idle),
+    .direct          (direct),
+    .nx_valid        (nx_valid),
+    .nx_take         (nx_take),
+    .st_last         (st_last),
+    .st_phase_last   (st_phase_last),
+    .st_keep         (st_keep),
+    .st_kept         (st_kept),
+    .st_pages        (st_pages),
+    .st_step_pair    (st_step_pair),
+    .st_wrap_pair    (st_wrap_pair),
+    .st_step_parity  (st_step_parity),
+    .st_wrap_parity  (st_wrap_parity),
+    .st_reload_pair  (st_reload_pair),
+    .st_reload_parity(st_reload_parity),
+    .st_channel      (st_channel),
+    .st_left         (st_left),
+    .st_next_channel (st_next_channel),
+    .st_next_left    (st_next_left)
   );
 
   dint_asm_gen u_gen (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .nx_valid   (nx_valid),
-    .nx_take    (nx_take),
-    .nx_ctx     (load_ctx),
-    .nx_n       (nx_n),
-    .nx_p       (nx_p),
-    .nx_keep    (nx_keep),
-    .nx_r       (nx_r),
-    .nx_delta   (nx_delta),
-    .nx_start_im(nx_start_im),
-    .nx_start_j (nx_start_j),
-    .gen_ctx    (gen_ctx),
-    .gen_map    (gen_map),
-    .ent_valid  (ent_valid),
-    .ent_onehot (ent_onehot),
-    .ent_macro  (ent_macro),
-    .ent_row    (ent_row),
-    .ent_lane   (ent_lane),
-    .ent_erase  (ent_erase),
-    .ent_sob    (ent_sob),
-    .ent_eob    (ent_eob),
-    .ent_ctx    (ent_ctx),
-    .win_enter  (win_enter)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .direct          (direct),
+    .nx_valid        (nx_valid),
+    .nx_take         (nx_take),
+    .gen_idle        (gen_idle),
+    .nx_ctx          (load_ctx),
+    .st_last         (st_last),
+    .st_phase_last   (st_phase_last),
+    .st_keep         (st_keep),
+    .st_kept         (st_kept),
+    .st_step_pair    (st_step_pair),
+    .st_wrap_pair    (st_wrap_pair),
+    .st_step_parity  (st_step_parity),
+    .st_wrap_parity  (st_wrap_parity),
+    .st_reload_pair  (st_reload_pair),
+    .st_reload_parity(st_reload_parity),
+    .st_channel      (st_channel),
+    .st_left         (st_left),
+    .st_next_channel (st_next_channel),
+    .st_next_left    (st_next_left),
+    .gen_map         (gen_map),
+    .ent_valid       (ent_valid),
+    .ent_onehot      (ent_onehot),
+    .ent_macro       (ent_macro),
+    .ent_row         (ent_row),
+    .ent_lane        (ent_lane),
+    .ent_erase       (ent_erase),
+    .ent_sob         (ent_sob),
+    .ent_eob         (ent_eob),
+    .ent_ctx         (ent_ctx),
+    .ent_peer        (ent_peer),
+    .ent_same        (ent_same),
+    .win_enter       (win_enter)
   );
 
   dint_asm_win #(
@@ -178,6 +220,8 @@ module dint_asm #(
     .ent_sob   (ent_sob),
     .ent_eob   (ent_eob),
     .ent_ctx   (ent_ctx),
+    .ent_peer  (ent_peer),
+    .ent_same  (ent_same),
     .win_enter (win_enter),
     .st_rd_en  (st_rd_en),
     .st_rd_addr(st_rd_addr),
@@ -254,7 +298,7 @@ module dint_asm #(
     // physical pages of the burst, one bit each, filled while the burst is generated
     dint_icg u_mask_icg (
       .clk    (clk),
-      .enable (take_here || (scan_active && gen_ctx == 2'(x))),
+      .enable (take_here || (mark_valid && mark_ctx == 2'(x))),
       .scan_en(scan_en),
       .gclk   (mask_clk)
     );
@@ -267,39 +311,68 @@ module dint_asm #(
     assign ctx_pages[x] = pages_q;
   end
 
+  // the generators read the map of the burst they hold, or, while idle, of the burst being taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_ctx <= 2'd0;
+    end else if (take && gen_idle) begin
+      map_ctx <= load_ptr;
+    end else if (nx_take) begin
+      map_ctx <= load_ctx;
+    end
+  end
+
   always_comb begin
-    case (gen_ctx)
+    case (map_ctx)
       2'd1:    gen_map = ctx_map[1];
       2'd2:    gen_map = ctx_map[2];
       default: gen_map = ctx_map[0];
     endcase
   end
 
-  // page scan; a burst has at least as many couples as pages, so it ends before the burst does
+  // page scan; a burst has at least as many couples as pages, so it ends before the burst does. The
+  // page count arrives a cycle after the entry, so the first scan cycle takes the last index from it,
+  // and each page number is registered before it is marked.
+
+  logic       scan_first;
+  logic       mark_valid;
+  logic [5:0] mark_number;
+  logic [1:0] mark_ctx;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_active <= 1'b0;
+      scan_first  <= 1'b0;
       scan_index  <= 5'd0;
       scan_last   <= 5'd0;
-    end else if (nx_take) begin
-      scan_active <= 1'b1;
-      scan_index  <= 5'd0;
-      scan_last   <= nx_pages - 5'd1;
-    end else if (scan_active) begin
-      scan_active <= scan_index != scan_last;
-      scan_index  <= scan_index + 5'd1;
-    end
-  end
-
-  always_comb begin
-    scan_page = 64'd0;
-    for (int p = 0; p < 20; p++) begin
-      if (scan_index == 5'(p)) begin
-        scan_page = 64'd1 << gen_map[6*p+:6];
+      mark_valid  <= 1'b0;
+    end else begin
+      mark_valid <= scan_active;
+      if (direct || nx_take) begin
+        scan_active <= 1'b1;
+        scan_first  <= 1'b1;
+        scan_index  <= 5'd0;
+      end else if (scan_active) begin
+        scan_first  <= 1'b0;
+        scan_active <= scan_index != (scan_first ? st_pages - 5'd1 : scan_last);
+        scan_index  <= scan_index + 5'd1;
+        if (scan_first) begin
+          scan_last <= st_pages - 5'd1;
+        end
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    mark_ctx <= map_ctx;
+    for (int p = 0; p < 20; p++) begin
+      if (scan_index == 5'(p)) begin
+        mark_number <= gen_map[6*p+:6];
+      end
+    end
+  end
+
+  assign scan_page = 64'd1 << mark_number;
 
   // outputs
 

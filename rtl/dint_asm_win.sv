@@ -14,6 +14,8 @@ module dint_asm_win #(
   input  logic              ent_sob,
   input  logic              ent_eob,
   input  logic [1:0]        ent_ctx,
+  input  logic [5:0][5:0]   ent_peer,
+  input  logic [5:0][5:0]   ent_same,
   output logic              win_enter,
 
   output logic [7:0]        st_rd_en,
@@ -152,6 +154,58 @@ module dint_asm_win #(
     end
   end
 
+  // a couple that enters this cycle reads its words at once on every macro that the select leaves
+  // idle, which saves a cycle for each couple; a macro that the select leaves idle has no pending slot
+  // in the window, so no older slot waits on that word. Words in flight and a full window are left out.
+  // A word whose data returns this cycle is read again, since the entering slot is too late for it.
+
+  logic [5:0]      entry_issued;
+  logic [5:0]      entry_late;
+  logic [5:0]      early_slot;
+  logic [7:0]      early_valid;
+  logic [7:0][8:0] early_row;
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      entry_issued[k] = same_word(ent_onehot[k], ent_row[k], st_rd_en, st_rd_addr);
+      entry_late[k]   = same_word(ent_onehot[k], ent_row[k], late_en, late_addr);
+      early_slot[k]   = ent_valid && count != (PW+1)'(WIN_DEPTH) && !ent_erase[k] && !entry_issued[k] && !entry_late[k];
+    end
+  end
+
+  // the first slot of each macro reads, and a slot that shares its word with it is served too
+
+  logic [5:0]      early_first;
+  logic [5:0]      early_hit;
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      logic below;
+      below = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        below  = below || (early_slot[j] && ent_peer[k][j]);
+      end
+      early_first[k] = early_slot[k] && !below;
+    end
+    for (int k = 0; k < 6; k++) begin
+      logic served;
+      served = early_first[k];
+      for (int j = 0; j < k; j++) begin
+        served = served || (early_first[j] && ent_same[k][j]);
+      end
+      early_hit[k] = early_slot[k] && served && !(|(grant_valid & ent_onehot[k]));
+    end
+    for (int m = 0; m < 8; m++) begin
+      early_valid[m] = 1'b0;
+      early_row[m]   = 9'd0;
+      for (int k = 0; k < 6; k++) begin
+        early_valid[m] = early_valid[m] || (early_first[k] && ent_onehot[k][m]);
+        early_row[m]   = early_row[m] | ({9{early_first[k] && ent_onehot[k][m]}} & ent_row[k]);
+      end
+      early_valid[m] = early_valid[m] && !grant_valid[m];
+    end
+  end
+
   // read address registers, and one stage behind for entry
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,12 +215,14 @@ module dint_asm_win #(
       late_en    <= 8'd0;
       late_addr  <= '0;
     end else begin
-      st_rd_en  <= grant_valid;
+      st_rd_en  <= grant_valid | early_valid;
       late_en   <= st_rd_en;
       late_addr <= st_rd_addr;
       for (int m = 0; m < 8; m++) begin
         if (grant_valid[m]) begin
           st_rd_addr[m] <= grant_row[m];
+        end else if (early_valid[m]) begin
+          st_rd_addr[m] <= early_row[m];
         end
       end
     end
@@ -177,14 +233,14 @@ module dint_asm_win #(
     for (int m = 0; m < 8; m++) begin
       assert (!(grant_valid[m] && st_rd_en[m] && grant_row[m] == st_rd_addr[m]));
       assert (!(grant_valid[m] && late_en[m] && grant_row[m] == late_addr[m]));
+      assert (!(early_valid[m] && st_rd_en[m] && early_row[m] == st_rd_addr[m]));
+      assert (!(early_valid[m] && late_en[m] && early_row[m] == late_addr[m]));
     end
   end
 
   // entry: a slot whose word is in flight waits for that read
 
   logic [5:0] entry_grant;
-  logic [5:0] entry_issued;
-  logic [5:0] entry_late;
   logic [5:0] entry_pend;
   logic [5:0] entry_wait2;
   logic [5:0] entry_wait1;
@@ -192,9 +248,7 @@ module dint_asm_win #(
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      entry_grant[k]  = same_word(ent_onehot[k], ent_row[k], grant_valid, grant_row);
-      entry_issued[k] = same_word(ent_onehot[k], ent_row[k], st_rd_en, st_rd_addr);
-      entry_late[k]   = same_word(ent_onehot[k], ent_row[k], late_en, late_addr);
+      entry_grant[k]  = same_word(ent_onehot[k], ent_row[k], grant_valid, grant_row) || early_hit[k];
     end
     entry_wait2 = ~ent_erase & entry_grant;
     entry_wait1 = ~ent_erase & ~entry_grant & entry_issued;

@@ -26,8 +26,14 @@ module dint_asm_tb #(
   logic [3:0]   ent_p;
   logic [31:0]  ent_keep;
   logic [12:0]  ent_r;
-  logic [12:0]  ent_c;
   logic [12:0]  ent_l;
+  logic [2:0]   ent_kept;
+  logic [11:0]  ent_step;
+  logic [13:0]  ent_pair_wrap;
+  logic [13:0]  ent_parity_step;
+  logic [13:0]  ent_parity_wrap;
+  logic [3:0][13:0] ent_parity_start;
+  logic [11:0]  ent_parity_left;
   logic         cp_valid;
   logic         cp_ready;
   logic [35:0]  cp_data;
@@ -66,8 +72,14 @@ module dint_asm_tb #(
     .ent_p       (ent_p),
     .ent_keep    (ent_keep),
     .ent_r       (ent_r),
-    .ent_c       (ent_c),
     .ent_l       (ent_l),
+    .ent_kept    (ent_kept),
+    .ent_step    (ent_step),
+    .ent_pair_wrap(ent_pair_wrap),
+    .ent_parity_step(ent_parity_step),
+    .ent_parity_wrap(ent_parity_wrap),
+    .ent_parity_start(ent_parity_start),
+    .ent_parity_left(ent_parity_left),
     .cp_valid    (cp_valid),
     .cp_ready    (cp_ready),
     .cp_data     (cp_data),
@@ -101,8 +113,14 @@ module dint_asm_tb #(
     .ent_p    (ent_p),
     .ent_keep (ent_keep),
     .ent_r    (ent_r),
-    .ent_c    (ent_c),
-    .ent_l    (ent_l)
+    .ent_l    (ent_l),
+    .ent_kept (ent_kept),
+    .ent_step (ent_step),
+    .ent_pair_wrap(ent_pair_wrap),
+    .ent_parity_step(ent_parity_step),
+    .ent_parity_wrap(ent_parity_wrap),
+    .ent_parity_start(ent_parity_start),
+    .ent_parity_left(ent_parity_left)
   );
 
   dint_asm_tb_pgm u_pgm (
@@ -305,8 +323,8 @@ module dint_asm_tb #(
   int     latency_last;
   longint take_cycle;
   logic   take_idle;
-  logic [7:0][8:0] addr_hist [3];
-  logic [7:0]      en_hist   [3];
+  logic [7:0][8:0] addr_hist [2];
+  logic [7:0]      en_hist   [2];
 
   initial begin
     cycle         = 0;
@@ -318,7 +336,7 @@ module dint_asm_tb #(
     take_cycle    = 0;
     take_idle     = 1'b0;
     burst_count   = 0;
-    for (int h = 0; h < 3; h++) begin
+    for (int h = 0; h < 2; h++) begin
       en_hist[h] = '0;
     end
   end
@@ -333,7 +351,8 @@ module dint_asm_tb #(
             $display("BENCH FAIL: macro %0d row %0d read outside any burst", m, st_rd_addr[m]);
             errors++;
           end
-          for (int h = 0; h < 3; h++) begin
+          // a read is in flight until its data is back at the macro's register, two cycles on
+          for (int h = 0; h < 2; h++) begin
             if (en_hist[h][m] && addr_hist[h][m] == st_rd_addr[m]) begin
               $display("BENCH FAIL: macro %0d row %0d read again %0d cycles after a read of it",
                        m, st_rd_addr[m], h + 1);
@@ -342,8 +361,6 @@ module dint_asm_tb #(
           end
         end
       end
-      en_hist[2]   = en_hist[1];
-      addr_hist[2] = addr_hist[1];
       en_hist[1]   = en_hist[0];
       addr_hist[1] = addr_hist[0];
       en_hist[0]   = st_rd_en;

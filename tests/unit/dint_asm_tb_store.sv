@@ -28,16 +28,15 @@ module dint_asm_tb_store (
     desc_rd_data = '0;
   end
 
-  // address sampled at one edge, data out after the next, held until the next read returns
+  // address sampled at one edge, data out after the next for one cycle; the kit's model leaves the
+  // output unknown in a cycle without a read, so the register beside it holds noise then
   always @(posedge clk) begin
     en_q        <= st_rd_en;
     addr_q      <= st_rd_addr;
     desc_en_q   <= desc_rd_en;
     desc_addr_q <= desc_rd_addr;
     for (int m = 0; m < 8; m++) begin
-      if (en_q[m]) begin
-        st_rd_data[m] <= data_mem[m][addr_q[m]];
-      end
+      st_rd_data[m] <= en_q[m] ? data_mem[m][addr_q[m]] : $urandom;
     end
     if (desc_en_q) begin
       desc_rd_data <= desc_mem[desc_addr_q];

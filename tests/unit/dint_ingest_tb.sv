@@ -73,7 +73,6 @@ module dint_ingest_tb;
   logic [3:0]         ent_p;
   logic [31:0]        ent_keep;
   logic [12:0]        ent_r;
-  logic [12:0]        ent_c;
   logic [12:0]        ent_l;
 
   dint_lane u_lane0 (
@@ -199,7 +198,6 @@ module dint_ingest_tb;
     .ent_p       (ent_p),
     .ent_keep    (ent_keep),
     .ent_r       (ent_r),
-    .ent_c       (ent_c),
     .ent_l       (ent_l),
     .ret_valid   (ret_valid),
     .ret_entry   (ret_entry),

@@ -21,8 +21,14 @@ module dint_wft_tb;
   logic [3:0]        ent_p;
   logic [31:0]       ent_keep;
   logic [12:0]       ent_r;
-  logic [12:0]       ent_c;
   logic [12:0]       ent_l;
+  logic [2:0]        ent_kept;
+  logic [11:0]       ent_step;
+  logic [13:0]       ent_pair_wrap;
+  logic [13:0]       ent_parity_step;
+  logic [13:0]       ent_parity_wrap;
+  logic [3:0][13:0]  ent_parity_start;
+  logic [11:0]       ent_parity_left;
   logic              ret_valid = 1'b0;
   logic [4:0]        ret_entry = '0;
   logic [1:0]        lk_req = '0;
@@ -53,8 +59,14 @@ module dint_wft_tb;
     .ent_p       (ent_p),
     .ent_keep    (ent_keep),
     .ent_r       (ent_r),
-    .ent_c       (ent_c),
     .ent_l       (ent_l),
+    .ent_kept    (ent_kept),
+    .ent_step    (ent_step),
+    .ent_pair_wrap   (ent_pair_wrap),
+    .ent_parity_step (ent_parity_step),
+    .ent_parity_wrap (ent_parity_wrap),
+    .ent_parity_start(ent_parity_start),
+    .ent_parity_left (ent_parity_left),
     .ret_valid   (ret_valid),
     .ret_entry   (ret_entry),
     .lk_req      (lk_req),
@@ -117,6 +129,31 @@ module dint_wft_tb;
     return n >= 4 && l == channel_length(n, period, e[1]) && l <= 6400 && r >= 5 && c >= 2 && r * c == l;
   endfunction
 
+  // a codeword index in base 5, {index / 5, index mod 5}, modulo 5 x 2048
+  function automatic bit [13:0] base_five(input int value);
+    int v;
+    v = value % 10240;
+    if (v < 0) begin
+      v += 10240;
+    end
+    return {11'(v / 5), 3'(v % 5)};
+  endfunction
+
+  // constants of the couple loop that the commit derives, for a valid entry
+  function automatic bit [124:0] derived(input entry_t e);
+    int n = int'(e[0][11:0]);
+    int r = int'(e[2][12:0]);
+    int c = int'(e[2][28:16]);
+    int l = int'(e[3][12:0]);
+    int kept = $countones(e[1][3:0]);
+    bit [3:0][13:0] start;
+    for (int k = 0; k < 4; k++) begin
+      start[k] = base_five(((2 * n + k) % r) * c + (2 * n + k) / r);
+    end
+    return {3'(kept), base_five(c)[11:0], base_five(2 * c + 1 - l), base_five(kept * c), base_five(kept * c + 1 - l),
+            start, 12'(r - 1 - (2 * n) % r)};
+  endfunction
+
   function automatic entry_t stored_form(input entry_t e);
     entry_t s = e;
     s[0][15] = 1'b0;
@@ -173,6 +210,7 @@ module dint_wft_tb;
   int          commits = 0;
   int          refused = 0;
   int          longest_commit = 0;
+  int          derived_reads = 0;
   int          in_flight [$];
 
   bit          random_mode = 1'b0;
@@ -191,10 +229,19 @@ module dint_wft_tb;
       $display("BENCH FAIL cycle %0d: table read %h, expected %h", cycle, tbl_data, table_expected);
       errors++;
     end
-    if (read_due && {ent_n, ent_p, ent_keep, ent_r, ent_c, ent_l} !==
-        {read_expected[0][11:0], read_expected[0][27:24], read_expected[1], read_expected[2][12:0], read_expected[2][28:16], read_expected[3][12:0]}) begin
+    if (read_due && {ent_n, ent_p, ent_keep, ent_r, ent_l} !==
+        {read_expected[0][11:0], read_expected[0][27:24], read_expected[1], read_expected[2][12:0], read_expected[3][12:0]}) begin
       $display("BENCH FAIL cycle %0d: assembler read of an entry is wrong", cycle);
       errors++;
+    end
+    if (read_due && read_expected[0][31]
+        && {ent_kept, ent_step, ent_pair_wrap, ent_parity_step, ent_parity_wrap, ent_parity_start, ent_parity_left} !== derived(read_expected)) begin
+      $display("BENCH FAIL cycle %0d: derived constants %h, expected %h", cycle,
+               {ent_kept, ent_step, ent_pair_wrap, ent_parity_step, ent_parity_wrap, ent_parity_start, ent_parity_left}, derived(read_expected));
+      errors++;
+    end
+    if (read_due && read_expected[0][31]) begin
+      derived_reads++;
     end
     for (int l = 0; l < 2; l++) begin
       if (answer_due[l] && (lk_ok[l] !== answer_ok[l] || (answer_ok[l] && lk_l[l] !== answer_length[l]))) begin
@@ -491,8 +538,12 @@ module dint_wft_tb;
         tick();
         tbl_entry <= 5'(e);
         tbl_word <= 2'(k);
+        ent_req <= k == 0;
+        ent_index <= 5'(e);
       end
     end
+    tick();
+    ent_req <= 1'b0;
 
     // each rule broken once, each commit refused and the entry unchanged
     base = pack_entry(1'b1, 2, 0, 1, 32'h05, 10, 8, 5, 40);
@@ -602,7 +653,7 @@ module dint_wft_tb;
     ent_req <= 1'b0;
     stage(base);
     expect_commit(0, 1'b1, "rewrite of entry 0 under a held read");
-    if (ent_l !== 13'd3360 || ent_c !== 13'd70) begin
+    if (ent_l !== 13'd3360 || ent_step !== 12'h070) begin
       $display("BENCH FAIL assembler read did not hold, length %0d", ent_l);
       errors++;
     end
@@ -627,8 +678,8 @@ module dint_wft_tb;
     ent_req <= 1'b0;
     repeat (30) tick();
 
-    $display("waveform table bench: %0d commits, %0d refused, %0d rules broken one at a time, longest commit %0d cycles",
-             commits, refused, broken_rules, longest_commit);
+    $display("waveform table bench: %0d commits, %0d refused, %0d rules broken one at a time, longest commit %0d cycles, %0d reads of derived constants",
+             commits, refused, broken_rules, longest_commit, derived_reads);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
