@@ -117,7 +117,7 @@ A page list holds up to 20 physical page numbers of 6 bits in logical order. The
 Waveform table
 --------------
 
-The fields of an entry, the puncture patterns of the eight code rates and the commit rules are stated in the DINT interface, Waveform table. An entry is written over APB into four staging words and then committed. The commit checks the staged words and copies the entry into the table in one core cycle. The address generators' step constants are derived by the assembler when it loads a burst, ahead of its first couple, so the table holds only the fields of the entry. Because the four words are copied together, no burst ever sees a partly written entry. The commit is arbitrated against the packers' tag look-ups, and a tag look-up for the same entry in the same cycle goes first. Each entry keeps a count of its bursts in flight, which rises at the tag look-up and falls when the burst leaves flight as the DINT interface defines it.
+The fields of an entry, the puncture patterns of the eight code rates and the commit rules are stated in the DINT interface, Waveform table. An entry is written over APB into four staging words and then committed. The commit checks the staged words, derives the constants that the address generators need to start a burst (C in base 5, the wrap steps 2C - (L-1), K·C and K·C - (L-1), the channel indices of codeword indices 2N to 2N+3, and R - 1 - (2N mod R), 122 bits in all), and copies the entry into the table in one core cycle. The commit takes 21 core cycles. Because the constants are ready in the table, the assembler loads a burst in one cycle and has no divider. Because the four words are copied together, no burst ever sees a partly written entry. The commit is arbitrated against the packers' tag look-ups, and a tag look-up for the same entry in the same cycle goes first. Each entry keeps a count of its bursts in flight, which rises at the tag look-up and falls when the burst leaves flight as the DINT interface defines it.
 
 The legal family is every entry that a commit with ``VALID`` set accepts: each ``RATE`` with its puncture pattern, N of at least 4, L of at most 6,400, and every pair R × C = L with R of at least 5 and C of at least 2. L follows from N and the rate as below.
 
@@ -170,7 +170,7 @@ The codeword order and the channel index of each codeword index are stated in th
 
 As an example, rate 6/7 with N = 4 has L = 10, R = 5 and C = 2. Only couple 0 keeps parity (Y1 and Y2), so the codeword is A0 B0 A1 B1 A2 B2 A3 B3 Y1 Y2 at indices 0 to 9. They arrive as channel LLRs 0, 2, 4, 6, 8, 1, 3, 5, 7 and 9, so couple 0 is sent as A = LLR 0, B = LLR 2, Y1 = LLR 7, W1 = 0, Y2 = LLR 9 and W2 = 0.
 
-Each address generator keeps i mod R, i/R, j/5 and j mod 5 as counters that step by constants derived when the burst is loaded, so the couple loop contains no divider or multiplier. The word j/5 then gives the logical page, the group and the macro, and the burst's page map gives the physical page and the row.
+Each address generator keeps i mod R, i/R, j/5 and j mod 5 as counters that step by constants derived at commit, so the couple loop contains no divider or multiplier. The word j/5 then gives the logical page, the group and the macro, and the burst's page map gives the physical page and the row.
 
 Assembler
 ---------
@@ -220,9 +220,9 @@ Latency is counted from the last LLR of a burst leaving the receive FIFO to the 
      - 1
    * - Completion, page map and constants loaded
      - 1
-   * - Couple 0 addressed and entered in the window
+   * - Couple 0 addressed from the table's constants
      - 1
-   * - Grant to the read address register
+   * - Couple 0 entered in the window, reads issued on idle macros
      - 1
    * - Store read, data registered beside the macro
      - 2
@@ -235,12 +235,14 @@ Latency is counted from the last LLR of a burst leaving the receive FIFO to the 
 
 The store read takes two cycles, because the macro samples the address at the end of the first cycle and its data, ready after the falling edge, is registered beside it at the end of the second. The two cycles rest on the typical-only view of the macro, so they are an estimate.
 
+An entering couple issues its reads directly on macros that the select leaves idle, so the grant cycle of the plan overlaps the entry. A couple 0 whose words fall on one macro needs one read per word, which adds a cycle per extra read. The workload run measures 12 cycles at most, on a rate 1/3 burst (N = 1,066, R = 78, C = 82) whose couple 0 has five of its six words in one macro, and 8 or 9 cycles on most bursts.
+
 The testbench cannot see the FIFO, so it measures at the pins. It takes the time from the ``rxclkN`` rising edge that samples the last LLR to the ``txclk`` rising edge that samples ``tx_sob`` high, subtracts one ``rxclk`` period (capture flop to FIFO) and three core cycles (the lane crossing), and divides by the core period, rounding up.
 
 Storage
 -------
 
-The stores hold 64 pages of 64 words, or 20,480 LLRs. A burst of at most 6,400 LLRs needs at most 20 pages. The worst case for occupancy is rate 6/7, which has the fewest LLRs per couple. Both lanes can send back-to-back bursts of 6,384 LLRs (N = 2,736, 20 pages) at 50 M LLR/s each. At 0.6 couples per cycle the assembler drains 0.6 × 75 M × 7/3 = 105 M LLR/s, so each burst is assembled within 60.8 µs. When two bursts complete together, the next two have been arriving for 60.8 µs by the time the first retires, and hold 10 pages each. The occupancy then peaks near 60 pages, with two bursts complete and two in reception, before the first burst's 20 pages return. The storage traffic of the reference model checks this case for drops. A burst that finds no free page is dropped and counted, and it is never emitted in part.
+The stores hold 64 pages of 64 words, or 20,480 LLRs. A burst of at most 6,400 LLRs needs at most 20 pages. The worst case for occupancy is rate 6/7, which has the fewest LLRs per couple. Both lanes can send back-to-back bursts of 6,384 LLRs (N = 2,736, 20 pages) at 50 M LLR/s each. At 0.6 couples per cycle the assembler drains 0.6 × 75 M × 7/3 = 105 M LLR/s, so each burst is assembled within 60.8 µs. When two bursts complete together, the next two have been arriving for 60.8 µs by the time the first retires, and hold 10 pages each. The occupancy then peaks near 60 pages, with two bursts complete and two in reception, before the first burst's 20 pages return. The storage model of the reference model shows no drop in this case, with a peak of 52 pages at the window's rate and 60 at 0.6 couples per cycle. When both lanes complete such a burst together and then send back-to-back bursts of N = 72, every page is in use at the peak. At the window's rate no burst is dropped, but at the guaranteed 0.6 couples per cycle some short bursts would be dropped for want of a page, so the page budget has no margin in that case. A burst that finds no free page is dropped and counted, and it is never emitted in part.
 
 Every burst that writes a word owns a descriptor slot, whose number is its first physical page. The burst holds that page until its last couple leaves the assembler or it is dropped, so no two live bursts share a slot, and the 64 slots cannot run out before the 64 pages do. L and the page count are not stored in the slot, because they follow from the waveform entry, which cannot change while the burst is in flight.
 
