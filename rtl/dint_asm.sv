@@ -109,9 +109,13 @@ module dint_asm #(
   logic              win_empty;
 
   logic              scan_active;
+  logic              scan_first;
   logic [4:0]        scan_index;
   logic [4:0]        scan_last;
   logic [63:0]       scan_page;
+  logic              mark_valid;
+  logic [5:0]        mark_number;
+  logic [1:0]        mark_ctx;
   logic [1:0]        ret_ctx;
 
   dint_asm_load u_load (
@@ -333,11 +337,6 @@ module dint_asm #(
   // page scan; a burst has at least as many couples as pages, so it ends before the burst does. The
   // page count arrives a cycle after the entry, so the first scan cycle takes the last index from it,
   // and each page number is registered before it is marked.
-
-  logic       scan_first;
-  logic       mark_valid;
-  logic [5:0] mark_number;
-  logic [1:0] mark_ctx;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
