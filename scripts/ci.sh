@@ -3,6 +3,8 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export TMPDIR=/tmp
 passed=0
 failed=0
 
@@ -18,6 +20,15 @@ step() {
     failed=$((failed + 1))
   fi
 }
+
+# read_slang turns a name used before its declaration into an undriven net, which Verilator does not
+rtl=$(sed -n 's|^ *"\(rtl/.*\.sv\)".*|\1|p' design.json | tr '\n' ' ')
+libs=""
+for lib in "$PDK_ROOT"/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+           "$PDK_ROOT"/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*kbyte_1rw1r_32x*_8_TT_1p8V_25C.lib; do
+  libs="$libs read_liberty -lib $lib;"
+done
+step lint yosys -q -p "$libs read_slang -Werror=implicit-net --top dint $rtl"
 
 step function signoff run signoff/dint.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
 step model make -j 12 model
