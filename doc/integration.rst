@@ -120,7 +120,7 @@ Each of the nine SRAM macros is assumed to draw 6 mW. The block holds its own st
 Hand-off views
 --------------
 
-``make handoff`` writes the views to ``build/handoff/`` from the final layout of the flow. Every view and figure below is produced by the flow and the sign-off run, and none is edited by hand. The views are preliminary until the block signs off.
+The views below are to be written to ``build/handoff/`` from the final layout of the flow, by a ``make handoff`` target that does not exist yet, because the flow stops at placement today. Every view and figure below will come from the flow and the sign-off run, and none is edited by hand. The views are preliminary until the block signs off.
 
 .. list-table::
    :header-rows: 1
