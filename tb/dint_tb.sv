@@ -380,6 +380,7 @@ module dint_tb;
   int latency_max = -1;
   int latency_bursts = 0;
   bit rate_gate = 1'b0;
+  bit latency_strict = 1'b0;
   int credit_low = 1000000;
   int decoder_owed = 0;
   int decoder_age = 0;
@@ -458,6 +459,7 @@ module dint_tb;
     int cycles;
     int milli;
     int latency;
+    int reads;
     in_codeword = 1'b0;
     codewords_seen++;
     if (codeword_lost) begin
@@ -484,9 +486,15 @@ module dint_tb;
     if (x.found_idle) begin
       latency = int'($ceil((x.sob_time - x.done_time - rx_period[x.lane]) / core_period - 1.0e-6)) - 3;
       latency_bursts++;
-      if (trace) $display("%0.3f ns burst %0d latency %0d cycles, %0.1f ns from its last LLR", $realtime, x.id, latency,
-                          x.sob_time - x.done_time);
+      reads = dint_tb_entry::couple0_reads(x.alternative[x.used]);
+      if (trace) $display("%0.3f ns burst %0d latency %0d cycles, %0.1f ns from its last LLR, %0d reads on one macro", $realtime,
+                          x.id, latency, x.sob_time - x.done_time, reads);
       if (latency > latency_max) latency_max = latency;
+
+      // the budget of 9 cycles, plus one for each further couple 0 read on a shared macro
+      if (latency_strict && latency > 8 + reads) begin
+        fail($sformatf("burst %0d found the block idle and took %0d cycles, above the budget of %0d", x.id, latency, 8 + reads));
+      end
     end
   endfunction
 
@@ -940,6 +948,19 @@ module dint_tb;
 
   // resets
 
+  // the core ready flag rises on the third core_clk edge after rst_n
+  realtime ready_time = 0.0;
+  realtime ready_release = 0.0;
+
+  always @(posedge rst_n) begin
+    realtime release_time;
+    release_time = $realtime;
+    @(posedge core_clk);
+    ready_release = $realtime - release_time;
+    repeat (2) @(posedge core_clk);
+    ready_time = $realtime;
+  end
+
   task automatic power_on();
     #(100.0);
     checks_on = 1'b1;
@@ -979,6 +1000,7 @@ module dint_tb;
       commit(4 * rate + 3, dint_tb_entry::longest(rate, 0, 3));
     end
     rate_gate = 1'b1;
+    latency_strict = 1'b1;
 
     // isolated bursts for the latency figure
     for (int k = 0; k < 16; k++) begin
@@ -1102,6 +1124,21 @@ module dint_tb;
     end
     check_counters();
     check_idle("after bursts that complete together");
+
+    // isolated bursts held to the latency budget, among them C = 3 entries whose couple 0 takes
+    // A and W1 from one word
+    commit(0, dint_tb_entry::make(0, 10, 20, 0));
+    commit(1, dint_tb_entry::make(0, 7, 14, 1));
+    commit(2, dint_tb_entry::make(0, 13, 26, 2));
+    commit(3, dint_tb_entry::legal(5, 40, 0, 0, 3));
+    latency_strict = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      queue_burst(k % 2, k % 4, 0);
+      quiesce();
+    end
+    latency_strict = 1'b0;
+    check_counters();
+    check_idle("after isolated bursts");
   endtask
 
   bit pulse_done;
@@ -1520,6 +1557,27 @@ module dint_tb;
       reg_check(REG_STAGE0, 32'h0, "STAGE0 after rst_n");
       reg_check(REG_CREDIT, 32'h0, "CREDIT after rst_n");
       check_idle("after rst_n in an access");
+    end
+
+    // the first access after rst_n is refused until the ready flag has crossed to pclk, which it
+    // does exactly as the synchronizers give, so the release is swept over a pclk period
+    for (int step = 0; step < 13; step++) begin
+      rst_n = 1'b0;
+      #(201.0);
+      @(posedge pclk);
+      #(0.7 + 3.1 * step);
+      rst_n = 1'b1;
+      repeat (2) @(posedge pclk);
+      apb_access(1'b0, REG_ID, '0, 4'h0);
+      if (!apb_done) fail($sformatf("ID read after rst_n at step %0d did not complete", step));
+      else if (ready_release < 0.5 || ready_release > core_period - 0.5) continue;
+      else if (apb_err != (ready_time > apb_start_time - 2.0 * pclk_period + pclk_period / 2.0)) begin
+        fail($sformatf("ID read %0.1f ns after the ready flag rose: pslverr %0d", apb_start_time + pclk_period / 2.0 - ready_time,
+                       apb_err));
+      end else if (!apb_err && apb_data != ID_VALUE) begin
+        fail($sformatf("ID read after rst_n gave %08x", apb_data));
+      end
+      pclk_cycles(4);
     end
 
     // traffic after the last reset

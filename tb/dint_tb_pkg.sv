@@ -145,6 +145,37 @@ package dint_tb_pkg;
     static function logic [2:0] tag_bits(logic [5:0] tag, int n);
       return tx_tag_bits(tag, n);
     endfunction
+
+    // most words of couple 0 on any one macro, each of which takes its own read
+    static function int couple0_reads(entry_t e);
+      int index[6];
+      int words[$];
+      int per_macro[MACROS];
+      int w;
+      int most;
+      couple_indices(e, 0, index);
+      foreach (index[s]) begin
+        if (index[s] < 0) continue;
+        w = channel_index(e, index[s]) / WORD_LLRS;
+        if (!(w inside {words})) words.push_back(w);
+      end
+      foreach (per_macro[m]) per_macro[m] = 0;
+      foreach (words[k]) per_macro[word_macro(words[k])]++;
+      most = 0;
+      foreach (per_macro[m]) begin
+        if (per_macro[m] > most) most = per_macro[m];
+      end
+      return most;
+    endfunction
+
+    static function bit couple0_on_macro(entry_t e, int macro);
+      int index[6];
+      couple_indices(e, 0, index);
+      foreach (index[s]) begin
+        if (index[s] >= 0 && word_macro(channel_index(e, index[s]) / WORD_LLRS) == macro) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
   endclass
 
 endpackage
