@@ -11,14 +11,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(BUILD)/lib/$(macro)_TT_1p8V_25C.lib)
+SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(BUILD)/lef/$(macro).lef)
 RTL = $(wildcard $(shell sed -n 's|^ *"\(rtl/.*\.sv\)".*|\1|p' design.json))
 
 # inputs of each stage, by content
 SYNTH_INPUTS = design.json flow/config.mk constraints/*.sdc
-FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/layout.mk flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/hold_fences.tcl flow/release_fences.tcl flow/detail_place.tcl flow/padding.tcl flow/fences.tcl
+CTS_INPUTS = $(PLACE_INPUTS) flow/route.mk flow/pre_cts.tcl $(wildcard flow/stitch.tcl) flow/cts.tcl
+ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route.tcl flow/antenna.tcl
 
-.PHONY: all synth floorplan place report early check-floorplan bench ci clean FORCE
+.PHONY: all synth floorplan place cts grt route finish report early check-floorplan bench ci clean FORCE
 
 all: place
 
@@ -33,6 +36,12 @@ $(BUILD)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
 	@mkdir -p $(dir $@)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
+# The macros' LEFs carry no antenna figures, so nets into them could break the ratio in the GDS while
+# the router's check passes. The flow reads a copy that gives each input pin a gate area.
+$(BUILD)/lef/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(dir $@)
+	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
 # A stage whose scripts or settings changed is cleared, so that it and the stages after it run again.
 $(BUILD)/stamps/%.sum: FORCE
 	@mkdir -p $(dir $@)
@@ -42,6 +51,8 @@ $(BUILD)/stamps/%.sum: FORCE
 $(BUILD)/stamps/synth.sum: STAGE_INPUTS = $(SYNTH_INPUTS)
 $(BUILD)/stamps/floorplan.sum: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
 $(BUILD)/stamps/place.sum: STAGE_INPUTS = $(PLACE_INPUTS)
+$(BUILD)/stamps/cts.sum: STAGE_INPUTS = $(CTS_INPUTS)
+$(BUILD)/stamps/route.sum: STAGE_INPUTS = $(ROUTE_INPUTS)
 
 $(BUILD)/stamps/synth.done: $(BUILD)/stamps/synth.sum
 	$(ORFS) clean_synth
@@ -52,8 +63,14 @@ $(BUILD)/stamps/floorplan.done: $(BUILD)/stamps/floorplan.sum
 $(BUILD)/stamps/place.done: $(BUILD)/stamps/place.sum
 	$(ORFS) clean_place
 	@touch $@
+$(BUILD)/stamps/cts.done: $(BUILD)/stamps/cts.sum
+	$(ORFS) clean_cts
+	@touch $@
+$(BUILD)/stamps/route.done: $(BUILD)/stamps/route.sum
+	$(ORFS) clean_route clean_finish
+	@touch $@
 
-synth: $(addprefix $(BUILD)/src/,$(notdir $(RTL))) $(SRAM_LIBS) $(BUILD)/stamps/synth.done
+synth: $(addprefix $(BUILD)/src/,$(notdir $(RTL))) $(SRAM_LIBS) $(SRAM_LEFS) $(BUILD)/stamps/synth.done
 	$(ORFS) synth
 
 floorplan: synth $(BUILD)/stamps/floorplan.done
@@ -61,6 +78,18 @@ floorplan: synth $(BUILD)/stamps/floorplan.done
 
 place: floorplan $(BUILD)/stamps/place.done
 	$(ORFS) place
+
+cts: place $(BUILD)/stamps/cts.done
+	$(ORFS) cts
+
+grt: cts $(BUILD)/stamps/route.done
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
 
 # placed timing at the slow corner in the functional mode, cells by unit, and a layout picture
 report: place

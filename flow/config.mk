@@ -13,8 +13,9 @@ export VERILOG_FILES ?= $(addprefix $(DINT_BUILD)/src/,$(shell sed -n 's|^ *"rtl
 export SDC_FILE = $(DINT_ROOT)/constraints/dint_flow.sdc
 export DINT_SDC = $(SDC_FILE)
 
-# macros: the kit's LEF and GDS, and a copy of the typical Liberty without its 0.04 ns input slew limit
-export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+# macros: the kit's GDS, a copy of its LEF with antenna gate areas, and a copy of the typical Liberty
+# without its 0.04 ns input slew limit
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(DINT_BUILD)/lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(DINT_BUILD)/lib/$(macro)_TT_1p8V_25C.lib)
 
@@ -31,32 +32,5 @@ export ABC_CLOCK_PERIOD_IN_PS = 13333
 # generators to 23.4 ns at ss (12.4 ns without them, for 3.5% more cells).
 export ADDER_MAP_FILE :=
 
-# floorplan: 45% of the core with standard cells and macros, 1.6:1
-export CORE_UTILIZATION = 45
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 12
-export PRE_FLOORPLAN_TCL = $(DINT_ROOT)/flow/scan.tcl
-export FOOTPRINT_TCL = $(DINT_ROOT)/flow/floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(DINT_ROOT)/flow/macros.tcl
-export TAPCELL_TCL = $(DINT_ROOT)/flow/tapcell.tcl
-export PDN_TCL = $(DINT_ROOT)/flow/pdn.tcl
-
-# placement
-export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_GLOBAL_PLACE_TCL = $(DINT_ROOT)/flow/hold_fences.tcl
-export POST_GLOBAL_PLACE_TCL = $(DINT_ROOT)/flow/release_fences.tcl
-export PRE_DETAIL_PLACE_TCL = $(DINT_ROOT)/flow/detail_place.tcl
-
-# clock tree: timing repair waits until the constraints are read again with the tree built
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(DINT_ROOT)/flow/padding.tcl
-export POST_CTS_TCL = $(DINT_ROOT)/flow/cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
-
-# routing: signals on met1 to met4, supplies on met4 and met5
-export MIN_ROUTING_LAYER = met1
-export MIN_CLK_ROUTING_LAYER = met3
-export MAX_ROUTING_LAYER = met4
-export PRE_GLOBAL_ROUTE_TCL = $(DINT_ROOT)/flow/padding.tcl
+include $(DINT_ROOT)/flow/layout.mk
+include $(DINT_ROOT)/flow/route.mk

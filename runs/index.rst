@@ -61,3 +61,14 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 55,075
      - 756,979
      - ``place2.rst``
+   * - place3
+     - 612677c
+     - detailed placement
+     - +0.18
+     - 0.00
+     - +0.39
+     - not routed
+     - not run
+     - 63,405
+     - 907,512
+     - ``place3.rst``

@@ -20,19 +20,21 @@ proc miss {text} {
   puts "MISS $text"
 }
 
-# flow settings
+# flow settings, from the design's configuration and the stage files it includes
 set settings {}
-set config [open $root/flow/config.mk]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach file {config.mk layout.mk route.mk} {
+  set config [open $root/flow/$file]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 
 foreach {name expected} [list CORE_UTILIZATION [expr {int($target_utilization)}] CORE_ASPECT_RATIO [expr {1.0 / $target_aspect}] MAX_ROUTING_LAYER $signal_top_layer] {
   if {![dict exists $settings $name]} {
-    miss "settings: $name is not set in flow/config.mk"
+    miss "settings: $name is not set in the flow settings"
   } elseif {[string is double -strict $expected] ? abs([dict get $settings $name] - $expected) > 1e-6 : [dict get $settings $name] ne $expected} {
     miss "settings: $name is [dict get $settings $name], expected $expected"
   }

@@ -2,13 +2,13 @@
 
 DINT is the DVB-RCS2 return-link burst deinterleaver and turbo codeword assembler of a satellite hub demodulator. It takes bursts of 6-bit soft symbols from two source-synchronous lanes, stores each burst striped over eight SRAM macros, and reads it back in turbo codeword order as duobinary couples on a forwarded-clock transmit port. It is one flat block in SystemVerilog on sky130 HD with a 75 MHz core clock, nine SRAM macros, APB4 control, full scan and clock gating.
 
-![Placed block, run place2](runs/place2/layout.png)
+![Placed block, run place3](runs/place3/layout.png)
 
 The block is **not signed off**. It has been taken through detailed placement on its designed floorplan. The clock trees, routing, GDS and the whole sign-off run are open.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/index.rst`), at commit FIGURES_COMMIT unless the run says otherwise.
+Figures come from the runs named in the last column (`runs/index.rst`), at commit 612677c of the RTL unless the run says otherwise.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
@@ -16,10 +16,10 @@ Figures come from the runs named in the last column (`runs/index.rst`), at commi
 | Peak throughput | 1000 | 1000 | bench `workload` |
 | Latency, FIFO to first couple | at most 14 core cycles | 12 | bench `workload` |
 | Window model, every legal entry | at least 0.6 couples per cycle | 0.683 at WIN_DEPTH 16, 0.618 at 8 | `runs/model.rst` |
-| Placed cells | about 38,000 (ceiling 76,000) | PLACED_CELLS | PLACE_RUN |
-| Utilization, outline | 45% at 1.6:1 | UTILIZATION, core CORE_SIZE | PLACE_RUN |
-| Setup at ss with OCV | WNS at least 0 | WNS_FIGURE (placement, ideal clocks) | PLACE_RUN |
-| Hold at ss and ff | at least 0 | HOLD_FIGURE at ss (placement, ideal clocks); ff not run | PLACE_RUN |
+| Placed cells | about 38,000 (ceiling 76,000) | 63,405 | `runs/place3.rst` |
+| Utilization, outline | 45% at 1.6:1 | 46.0%, core 3,428.4 x 2,140.6 um (1.60:1) | `runs/place3.rst` |
+| Setup at ss with OCV | WNS at least 0 | +0.18 ns, TNS 0 (placement, ideal clocks) | `runs/place3.rst` |
+| Hold at ss and ff | at least 0 | +0.39 ns at ss (placement, ideal clocks); ff not run | `runs/place3.rst` |
 | core_clk insertion and skew | 3.5 ns and 0.6 ns at ss | not built yet | open |
 | Lane data-minus-clock spread, insertion | 1.5 ns, 2.0 ns | not built yet | open |
 | Transmit clock-to-pin spread | 1.0 ns at both corners | not built yet | open |
