@@ -1,4 +1,5 @@
 source $::env(DINT_ROOT)/flow/setup.tcl
+source $::env(DINT_ROOT)/flow/padding.tcl
 source $::env(DINT_ROOT)/flow/fences.tcl
 
 # fenced cells are set row by row in their boxes and held while the rest is placed

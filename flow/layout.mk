@@ -18,5 +18,5 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(DINT_ROOT)/flow/hold_fences.tcl
-export POST_GLOBAL_PLACE_TCL = $(DINT_ROOT)/flow/release_fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(DINT_ROOT)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(DINT_ROOT)/flow/detail_place.tcl

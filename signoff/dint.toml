@@ -77,3 +77,52 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# ---- clock-domain crossings, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["credit_rtn"]
+to = ["u_tx.u_credit_sync.stage1"]
+reason = "the decoder returns credits on one wire, asynchronous to core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready"]
+reason = "the core's ready flag is a level that rises once after rst_n, so the lanes and the APB side take it through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.csr_req", "u_csr.csr_ack"]
+reason = "four-phase request and acknowledge between pclk and core_clk, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0.read_gray", "u_lane0.write_gray", "u_lane0.write_binary[4]", "u_lane1.read_gray", "u_lane1.write_gray", "u_lane1.write_binary[4]"]
+reason = "Gray-coded FIFO pointers; the top bit of the Gray count equals the binary count's, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_lane*.stage*"]
+reason = "rst_n is asserted asynchronously and released through a two-stage synchronizer in the core and in each lane domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_apb.stage1", "u_rst_apb.stage2"]
+reason = "presetn is asserted asynchronously and released through a two-stage synchronizer on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.csr_addr", "u_apb.csr_wdata", "u_apb.csr_write", "u_apb.csr_strb"]
+reason = "the APB side holds the access until the acknowledge returns; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.csr_rdata", "u_csr.csr_error"]
+reason = "the core holds the read data and error until the request falls; the APB side takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane0.storage", "u_lane1.storage"]
+reason = "FIFO words are written a cycle before the write pointer moves and read only behind the synchronized write pointer"
