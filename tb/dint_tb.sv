@@ -1594,6 +1594,11 @@ module dint_tb;
     logic [31:0] data;
     logic [31:0] previous;
     logic [31:0] value;
+    logic [31:0] words[4];
+    logic [31:0] staged[4];
+    entry_t e;
+    bit same_old;
+    bit same_new;
     realtime when;
     deadline = 1.5e6;
     power_on();
@@ -1642,6 +1647,49 @@ module dint_tb;
       check_table(2);
     end
     set_timeout(0);
+
+    // presetn in each pclk cycle of a commit, most of them while the core checks the entry
+    for (int offset = 1; offset < 12; offset++) begin
+      e = dint_tb_entry::legal(offset % 8, 20 + 3 * offset, 0, 0, offset % 4);
+      for (int k = 0; k < 4; k++) begin
+        staged[k] = dint_tb_entry::word(e, k);
+        reg_write(REG_STAGE0 + 12'(4 * k), staged[k]);
+      end
+      pulse_done = 1'b0;
+      fork
+        begin
+          @(negedge pclk);
+          repeat (offset) @(posedge pclk);
+          #(3.0);
+          presetn = 1'b0;
+          repeat (4) @(posedge pclk);
+          #(4.0);
+          presetn = 1'b1;
+          pulse_done = 1'b1;
+        end
+      join_none
+      apb_access(1'b1, REG_COMMIT, 32'd5, 4'hF);
+      if (apb_done && apb_err) fail($sformatf("COMMIT at presetn offset %0d: pslverr", offset));
+      wait (pulse_done);
+      for (int k = 0; k < 4; k++) reg_read(REG_TABLE + 12'(16 * 5 + 4 * k), words[k]);
+      same_old = 1'b1;
+      same_new = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (words[k] != table_words[5][k]) same_old = 1'b0;
+        if (words[k] != staged[k]) same_new = 1'b0;
+      end
+      if (!same_old && !same_new) begin
+        fail($sformatf("entry 5 after a commit cut by presetn at offset %0d is neither old nor new: %08x %08x %08x %08x",
+                       offset, words[0], words[1], words[2], words[3]));
+      end
+      if (same_new) begin
+        table_model[5] = e;
+        for (int k = 0; k < 4; k++) table_words[5][k] = staged[k];
+      end
+      for (int k = 0; k < 4; k++) reg_check(REG_STAGE0 + 12'(4 * k), staged[k], "staging word after a commit cut by presetn");
+      check_irq("after a commit cut by presetn");
+      check_table(2);
+    end
 
     // no access is taken while presetn is low
     presetn = 1'b0;
@@ -1702,6 +1750,43 @@ module dint_tb;
     quiesce();
     check_counters();
     check_idle("after the last reset");
+
+    // scan shift, then both resets before functional use
+    // The monitors are held off until the resets assert, because the outputs carry shifted data.
+    checks_on = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (100) begin
+      scan_in = 8'($urandom);
+      @(negedge core_clk);
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(1.0);
+    checks_on = 1'b1;
+    #(200.0);
+    @(posedge pclk);
+    #(1.0);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    pclk_cycles(10);
+    check_idle("after scan shift and both resets");
+    check_counters();
+    check_credit("after scan shift and both resets");
+    check_irq("after scan shift and both resets");
+    reg_check(REG_CTRL, 32'h0, "CTRL after scan shift and both resets");
+    reg_check(REG_TIMEOUT, 32'h0, "TIMEOUT after scan shift and both resets");
+    for (int k = 0; k < 4; k++) reg_check(REG_STAGE0 + 12'(4 * k), 32'h0, "STAGE after scan shift and both resets");
+    for (int k = 0; k < ENTRIES; k++) check_table(k);
+    setup_entries();
+    bring_up(256);
+    for (int lane = 0; lane < 2; lane++) queue_burst(lane, 3 - lane, 0);
+    quiesce();
+    check_counters();
+    check_idle("after scan shift");
   endtask
 
   task automatic run_credit();
