@@ -21,7 +21,7 @@ PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/hold_fences.tcl flow/release_fences.tcl 
 CTS_INPUTS = $(PLACE_INPUTS) flow/route.mk flow/pre_cts.tcl flow/cts.tcl
 ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route.tcl flow/antenna.tcl
 
-.PHONY: all synth floorplan place cts grt route finish report early check-floorplan bench ci clean FORCE
+.PHONY: all synth floorplan place cts grt route finish scan-shift four-state clock-reports signoff report early check-floorplan bench ci clean FORCE
 
 all: place
 
@@ -90,6 +90,22 @@ route: grt
 
 finish: route
 	$(ORFS) finish
+
+# own checks on the final layout: scan shift through every chain, four-state outputs after reset,
+# and the clock tree figures at both corners
+scan-shift: finish
+	scripts/scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/dint_scan_chains.txt build/scan
+
+four-state: finish
+	scripts/four_state.sh $(RESULTS)/6_final.v build/four_state
+
+clock-reports: finish
+	@mkdir -p build/clocks
+	for corner in ss ff; do \
+	  DINT_ODB=$(RESULTS)/6_final.odb DINT_SPEF=$(RESULTS)/6_final.spef DINT_CORNER=$$corner \
+	    DINT_REPORT=build/clocks/clocks_$$corner.txt \
+	    openroad -exit -no_splash -threads 2 scripts/clock_report.tcl || exit 1; \
+	done
 
 # placed timing at the slow corner in the functional mode, cells by unit, and a layout picture
 report: place

@@ -72,3 +72,14 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 63,405
      - 907,512
      - ``place3.rst``
+   * - cts0
+     - 612677c
+     - stock clock tree, global routing stopped
+     - -0.04
+     - -0.07
+     - +0.24
+     - 9,067 congested cells
+     - not run
+     - 68,721
+     - n/a
+     - ``cts0.rst``
