@@ -23,7 +23,7 @@ The last column names the bench run, assertion, model or flow run that covers ea
      - If the select of each macro is split over two cycles, a slot granted in one cycle wins again in the next, so a contended macro wastes every second read.
      - serious
      - Select and mark stay in one cycle. Slot requests are computed at entry, and any further pipelining goes after the grant.
-     - assertion in ``dint_asm`` that no word is granted twice while a grant for it is in flight: never fired in the twelve bench runs, and fired on a copy with the mark removed; timing of the loop at ss: placement runs in ``runs/``, global route open
+     - assertion in ``dint_asm`` that no word is granted twice while a grant for it is in flight: never fired in the twelve bench runs, and fired on a copy with the mark removed; timing of the loop at ss after placement: +0.18 ns in place3, -0.60 ns in place4 with the window padded for routing; routed timing open
    * - DR3
      - A burst taken on the fast path has its page map overwritten by later bursts before its last couple retires. Its pages are then freed from the wrong map, which frees live pages and leaks its own.
      - serious

@@ -83,3 +83,14 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 68,721
      - n/a
      - ``cts0.rst``
+   * - place4
+     - 612677c
+     - detailed placement, chains stitched
+     - -0.60
+     - -15.26
+     - +0.40
+     - not routed
+     - not run
+     - 63,729
+     - 916,356
+     - ``place4.rst``

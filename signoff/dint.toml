@@ -54,6 +54,88 @@ name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
+# in the functional mode scan_en holds the chains, and their ports keep the SDC's 40% of their
+# domain's period on each side
+[[timing.port]]
+name = "scan_in[0]"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_out[0]"
+modes = ["func"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_in[1]"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_out[1]"
+modes = ["func"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_in[2]"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out[2]"
+modes = ["func"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_in[3]"
+modes = ["func"]
+input_ns = [0.0, 5.333]
+
+[[timing.port]]
+name = "scan_out[3]"
+modes = ["func"]
+output_ns = [0.0, 5.333]
+
+[[timing.port]]
+name = "scan_in[4]"
+modes = ["func"]
+input_ns = [0.0, 5.333]
+
+[[timing.port]]
+name = "scan_out[4]"
+modes = ["func"]
+output_ns = [0.0, 5.333]
+
+[[timing.port]]
+name = "scan_in[5]"
+modes = ["func"]
+input_ns = [0.0, 5.333]
+
+[[timing.port]]
+name = "scan_out[5]"
+modes = ["func"]
+output_ns = [0.0, 5.333]
+
+[[timing.port]]
+name = "scan_in[6]"
+modes = ["func"]
+input_ns = [0.0, 5.333]
+
+[[timing.port]]
+name = "scan_out[6]"
+modes = ["func"]
+output_ns = [0.0, 5.333]
+
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 5.333]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 5.333]
+
 # the tester drives scan_in and samples scan_out with 40% of the shift period on each side
 [[timing.port]]
 name = "scan_in*"
