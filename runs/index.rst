@@ -94,3 +94,14 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 63,729
      - 916,356
      - ``place4.rst``
+   * - cts1
+     - 612677c
+     - clock tree, designed core_clk
+     - 0.00
+     - 0.00
+     - +0.21
+     - not routed
+     - not run
+     - see record
+     - n/a
+     - ``cts1.rst``

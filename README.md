@@ -4,7 +4,7 @@ DINT is the DVB-RCS2 return-link burst deinterleaver and turbo codeword assemble
 
 ![Placed block, run place4](runs/place4/layout.png)
 
-The block is **not signed off**. It has been taken through detailed placement on its designed floorplan, with its scan chains stitched. The clock trees in the flow, routing, GDS and the whole sign-off run are open.
+The block is **not signed off**. It has been taken through detailed placement on its designed floorplan, with its scan chains stitched, and through the clock tree stage. Clock skew, routing, GDS and the whole sign-off run are open.
 
 ## Targets and results
 
@@ -18,11 +18,11 @@ Figures come from the runs named in the last column (`runs/index.rst`), at commi
 | Window model, every legal entry | at least 0.6 couples per cycle | 0.683 at WIN_DEPTH 16, 0.618 at 8 | `runs/model.rst` |
 | Placed cells | about 38,000 (ceiling 76,000) | 63,729 | `runs/place4.rst` |
 | Utilization, outline | 45% at 1.6:1 | 46.1%, core 3,428.4 x 2,140.6 um (1.60:1) | `runs/place4.rst` |
-| Setup at ss with OCV | WNS at least 0 | -0.60 ns, TNS -15.26 ns (placement, ideal clocks; +0.18 ns in place3 before the window was padded) | `runs/place4.rst` |
-| Hold at ss and ff | at least 0 | +0.40 ns at ss (placement, ideal clocks); ff not run | `runs/place4.rst` |
-| core_clk insertion and skew | 3.5 ns and 0.6 ns at ss | 3.34 ns and 0.96 ns, designed tree on a copy of place4, placement parasitics; not yet in the flow | `runs/place4.rst` |
-| Lane data-minus-clock spread, insertion | 1.5 ns, 2.0 ns | not built yet | open |
-| Transmit clock-to-pin spread | 1.0 ns at both corners | not built yet | open |
+| Setup at ss with OCV | WNS at least 0 | 0.00 ns after the clock tree stage (placement parasitics); -0.60 ns at placement with ideal clocks | `runs/cts1.rst`, `runs/place4.rst` |
+| Hold at ss and ff | at least 0 | +0.21 ns at ss after the clock tree stage (placement parasitics); ff not run | `runs/cts1.rst` |
+| core_clk insertion and skew | 3.5 ns and 0.6 ns at ss | 3.34 ns and 0.70 ns (skew missed), designed tree in the flow, placement parasitics | `runs/cts1.rst` |
+| Lane data-minus-clock spread, insertion | 1.5 ns, 2.0 ns | 0.055 and 0.080 ns, 1.13 and 1.10 ns at ss, placement parasitics; ff not run | `runs/cts1.rst` |
+| Transmit clock-to-pin spread | 1.0 ns at both corners | 1.21 ns at ss (missed), placement parasitics; ff not run | `runs/cts1.rst` |
 | Static IR drop | 3% per rail | not run | open |
 | DRC, LVS | clean | not run | open |
 
@@ -30,7 +30,7 @@ Figures come from the runs named in the last column (`runs/index.rst`), at commi
 
 Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model with its sweep of all 165,529 legal waveform entries, the full RTL, the twelve-run self-checking testbench (all runs pass; mutants 26 of 30 overall and 18 of 20 in control; coverage 99.8% of lines and 99.4% of branches), constraints for the functional and scan shift modes, and the flow through detailed placement with the floorplan, macro placement, pins, fences, channel blockages, power grid, scan flops and eight stitched chains. The scan shift simulation (`scripts/scan_shift.sh`) passes every chain on the stitched place3 netlist, and the four-state simulation (`scripts/four_state.sh`) passes on the synthesized netlist.
 
-Open: the clock trees in the flow (the stock builder missed both core_clk limits in run cts0, and the designed tree in `flow/clock_tree.tcl` meets insertion but not yet skew), placed setup in the window's select-and-mark loop (-0.60 ns), routing (the trial in cts0 overflowed in the window, which is now padded), GDS, every check of the whole sign-off run (gate simulation, equivalence, crossings, timing in both modes at every corner, power, IR drop, DRC, LVS), the own scripts on the final layout (listed in `signoff/pending`), RTL freeze and the hand-off views. The placed cell count is well above the planned 38,000, because the waveform table holds per-entry start constants for the latency limit and the other units came out larger than their estimates; the count is reported as it is.
+Open: core_clk skew (0.70 ns) and transmit spread (1.21 ns) after the tree (run cts1; the stock builder missed both core_clk limits in run cts0, and the designed tree in `flow/clock_tree.tcl` meets insertion), the figures at ff and with extracted parasitics, routing (the trial in cts0 overflowed in the window, which is now padded), GDS, every check of the whole sign-off run (gate simulation, equivalence, crossings, timing in both modes at every corner, power, IR drop, DRC, LVS), the own scripts on the final layout (listed in `signoff/pending`), RTL freeze and the hand-off views. The placed cell count is well above the planned 38,000, because the waveform table holds per-entry start constants for the latency limit and the other units came out larger than their estimates; the count is reported as it is.
 
 ## Building and testing
 
