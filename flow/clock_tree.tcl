@@ -1,16 +1,29 @@
 namespace eval dint {
+  # clock wire capacitance in pF per um, met3 as the parasitics estimate takes it
   variable clock_wire_cap 2.14962e-4
-  variable leaf_budget 0.16
-  variable group_budget 0.30
+
+  # Load budgets in pF for each level of drivers. Group drivers under a gate take more, so that
+  # the gate, a weak driver, sees fewer of them.
+  variable leaf_budget 0.20
+  variable group_budget 0.20
   variable gated_group_budget 0.30
-  variable region_budget 0.30
-  variable branch_budget 0.30
+  variable region_budget 0.20
+  variable branch_budget 0.22
   variable root_budget 0.30
   variable gate_budget 0.06
+
+  # fewest sinks on a leaf
+  variable leaf_minimum 6
+
+  # share of the way from the exit to its loads at which a region driver stands
   variable region_reach 0.5
+
+  # balancing: slew limits in ns at the sinks and inside the tree, sizes, tolerance and passes
   variable slew_limit 0.45
-  variable balance_tolerance 0.04
-  variable clock_sizes {16 8 4 2}
+  variable inner_slew_limit 0.70
+  variable clock_sizes {16 8 4 2 1}
+  variable balance_tolerance 0.03
+  variable balance_passes 5
 
   proc clock_master {size} {
     return [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
@@ -88,15 +101,17 @@ namespace eval dint {
     return [list [expr {$sx / $count}] [expr {$sy / $count}]]
   }
 
-  # estimated load in pF of a driver at xy over items {x y cap ...}
+  # Estimated load in pF of a driver at xy over items {x y cap pin child}. A cluster of more
+  # than 150 items is over every budget and is split without building its spanning tree, which
+  # grows with the square of the count.
   proc cluster_load {items xy} {
     variable clock_wire_cap
+    if {[llength $items] > 150} {
+      return 1e9
+    }
     set cap 0.0
     foreach item $items {
       set cap [expr {$cap + [lindex $item 2]}]
-    }
-    if {[llength $items] > 150} {
-      return 1e9
     }
     return [expr {$cap + $clock_wire_cap * [spanning_length [linsert $items 0 $xy]]}]
   }
@@ -117,7 +132,7 @@ namespace eval dint {
     return [expr {[llength $place] ? [{*}$place $centre] : $centre}]
   }
 
-  # Split items {x y cap ...} in halves along the longer side until each part stays within
+  # Split items in halves along the longer side until each part stays within
   # budget, driven from its centroid or from where place puts it.
   proc split_by_load {items budget {place {}}} {
     if {[llength $items] == 1 || [cluster_load $items [driver_xy $items $place]] <= $budget} {
@@ -132,6 +147,42 @@ namespace eval dint {
     return [concat \
       [split_by_load [lrange $sorted 0 [expr {$half - 1}]] $budget $place] \
       [split_by_load [lrange $sorted $half end] $budget $place]]
+  }
+
+  # A cluster of fewer than minimum items joins the nearest cluster that can take it within a
+  # quarter over budget, because a leaf with so light a load can hardly be slowed to match.
+  proc merge_small {clusters minimum budget} {
+    set kept {}
+    set open {}
+    foreach cluster $clusters {
+      if {[llength $cluster] < $minimum} {
+        lappend open $cluster
+      } else {
+        lappend kept $cluster
+      }
+    }
+    foreach small $open {
+      lassign [centroid $small] x y
+      set ranked {}
+      for {set index 0} {$index < [llength $kept]} {incr index} {
+        lassign [centroid [lindex $kept $index]] cx cy
+        lappend ranked [list [expr {abs($cx - $x) + abs($cy - $y)}] $index]
+      }
+      set merged 0
+      foreach entry [lsort -real -index 0 $ranked] {
+        set index [lindex $entry 1]
+        set joined [concat [lindex $kept $index] $small]
+        if {[cluster_load $joined [centroid $joined]] <= 1.25 * $budget} {
+          lset kept $index $joined
+          set merged 1
+          break
+        }
+      }
+      if {!$merged} {
+        lappend kept $small
+      }
+    }
+    return $kept
   }
 
   # a point outside the macros, their halos and the fences
@@ -161,8 +212,8 @@ namespace eval dint {
     return $inst
   }
 
-  # A driver at xy for each item list, on a new net that takes the items' pins. Returns the
-  # drivers' input pins as items.
+  # A driver for each cluster, on a new net that takes the cluster's pins. Returns the drivers'
+  # input pins as items.
   proc drive_clusters {level clusters {place {}} {group {}}} {
     variable count
     variable children
@@ -202,6 +253,7 @@ namespace eval dint {
     variable keep_out
     variable macro_halo
     variable leaf_budget
+    variable leaf_minimum
     variable group_budget
     variable gated_group_budget
     variable region_budget
@@ -272,22 +324,24 @@ namespace eval dint {
       }
     }
 
-    # leaves, one for a whole fence
+    # Leaves, one for a whole fence, so that a forwarded clock shares the last stage with its flops.
     set leaves {}
     dict for {key items} $sinks {
       lassign $key gate fence
       if {$fence ne ""} {
         set clusters [list $items]
       } else {
-        set clusters [split_by_load $items $leaf_budget]
+        set clusters [merge_small [split_by_load $items $leaf_budget] $leaf_minimum $leaf_budget]
       }
       dict lappend leaves $gate {*}[drive_clusters leaf $clusters {} $fence]
     }
 
-    # A gate that can drive its leaves itself stands among them and is fed like a group driver.
-    # A larger gate moves to the middle of its leaves, with its group drivers beside it.
+    # Each gate moves to the middle of its leaves. A gate that can drive them itself is fed like a
+    # group driver, and a larger one gets group drivers beside it. The move lengthens the enable
+    # net, which repair_design buffers at global routing.
     set top {}
     set ungated {}
+    set small {}
     dict for {gate items} $leaves {
       if {$gate eq ""} {
         lappend ungated {*}[drive_clusters group [split_by_load $items $group_budget]]
@@ -304,7 +358,7 @@ namespace eval dint {
           [lindex $item 3] connect $net
         }
         set children($gate) [lmap item $items {lindex $item 4}]
-        lappend ungated $clock
+        lappend small $clock
         continue
       }
       set place [list at [list $x $y]]
@@ -316,31 +370,36 @@ namespace eval dint {
       lappend top $clock
     }
 
-    # The tree leaves the corridor at the centre of the channel.
+    # The tree leaves the corridor in the channel, level with the middle of its loads.
     lassign [corridor_span] west east
     set south_top [dbu [[[store 4] getBBox] yMax]]
     set north_bottom [dbu [[[store 0] getBBox] yMin]]
-    set middle [list [expr {($west + $east) / 2.0}] [expr {($south_top + $north_bottom) / 2.0}]]
+    set middle_y [lindex [centroid [concat $top $ungated $small]] 1]
+    set middle_y [expr {min(max($middle_y, $south_top + 20.0), $north_bottom - 20.0)}]
+    set middle [list [expr {($west + $east) / 2.0}] $middle_y]
 
-    # Region drivers over the ungated groups and small gates, level with the larger gates. Each
-    # stands halfway out from the centre, so that its branch and itself share the long wire.
+    # Region drivers over the ungated groups, level with the larger gates. Each stands halfway
+    # out from the exit, so that its branch and itself share the long wire. Small gates get
+    # regions of their own, which can then be slowed to match without slowing their neighbours.
     set place [list toward $middle $region_reach]
-    lappend top {*}[drive_clusters region [split_by_load $ungated $region_budget $place] $place]
+    foreach items [list $ungated $small] {
+      lappend top {*}[drive_clusters region [split_by_load $items $region_budget $place] $place]
+    }
 
-    # branches from the channel centre
+    # branches at the exit
     set place [list at $middle]
     set clusters [split_by_load $top $branch_budget $place]
     set branches [drive_clusters branch $clusters $place]
 
     # Roots beside the pin each drive a trunk up the corridor. They take the branches in turn
-    # around the centre, so that neighbouring loads share a root.
+    # around the exit, so that neighbouring loads share a root.
     set box [$port getBBox]
     lassign [core] x0 y0 x1 y1
     set root_xy [list [dbu [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {$y0 + 2.0}]]
     set turn {}
     foreach cluster $clusters item $branches {
       lassign [centroid $cluster] x y
-      set angle [expr {atan2($y - [lindex $middle 1], $x - [lindex $middle 0]) + acos(0)}]
+      set angle [expr {atan2($y - $middle_y, $x - [lindex $middle 0]) + acos(0)}]
       lappend turn [list [expr {$angle < 0 ? $angle + 4 * acos(0) : $angle}] $item]
     }
     set turn [lmap entry [lsort -real -index 0 $turn] {lindex $entry 1}]
@@ -390,23 +449,27 @@ namespace eval dint {
     return $resistance($name)
   }
 
-  # The size whose delay change comes nearest to want without passing it. A step in size changes
-  # the delay below by about the change in drive resistance times the load, taking in the slower
-  # slew that the next stage sees, and the output slew by about as much.
+  # The size whose delay change comes nearest to want, without passing it when the subtree is
+  # early. A step in size changes the delay below by about the change in drive resistance times
+  # the load, with some more for the slower slew that the next stage sees, and the output slew by
+  # about as much.
   proc pick_size {inst want} {
+    variable kind
     variable slew_limit
+    variable inner_slew_limit
     variable clock_sizes
     set master [$inst getMaster]
     set net [get_nets -of_objects [get_pins [$inst getName]/X]]
     set load [expr {[sta::Net_capacitance $net [sta::cmd_scene] max] * 1e12}]
-    set slew [get_property [get_pins [$inst getName]/X] slew_max_rise]
+    set slew [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max_rise}]]
     set resistance [drive_resistance $master]
+    set limit [expr {$kind($inst) eq "leaf" ? $slew_limit : $inner_slew_limit}]
     set best [list $master 0.0]
     foreach size $clock_sizes {
       set other [clock_master $size]
       set step [expr {([drive_resistance $other] - $resistance) * $load}]
-      set change [expr {1.1 * $step}]
-      if {$change > $want || $slew + $step > $slew_limit && $step > 0} {
+      set change [expr {1.25 * $step}]
+      if {$change > max($want, 0.0) || $step > 0 && $slew + $step > $limit} {
         continue
       }
       if {abs($want - $change) < abs($want - [lindex $best 1])} {
@@ -440,11 +503,12 @@ namespace eval dint {
   # Early subtrees get smaller buffers, from the root down, so that one step high in the tree
   # covers as many sinks as it can. The target is the latest leaf with every buffer at full size.
   proc balance {roots} {
+    variable balance_passes
     variable latest
     variable kind
     variable plan
     set_propagated_clock [get_clocks core_clk]
-    for {set pass 0} {$pass < 4} {incr pass} {
+    for {set pass 0} {$pass < $balance_passes} {incr pass} {
       estimate_parasitics -placement
       array unset latest
       set ends [lmap root $roots {latest_below $root}]

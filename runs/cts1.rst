@@ -48,3 +48,5 @@ The script's lines::
 Setup closed after the tree: the window loop's -0.60 ns at placement was repaired with the real clock arrivals. Two limits are missed. The latest core_clk sink is a store read register (``u_store1/rd_data[7]``) and the earliest a window flop. The transmit spread is 0.2 ns over, between ``tx_tag[2]`` and ``txclk``. Neither cause has been traced to its tree branch yet. The lane trees meet both of their limits with margin.
 
 Next: trace the late store branch and the ``tx_tag[2]`` path through the tree, balance them, and then route.
+
+A later version of ``flow/clock_tree.tcl`` (five stages on every path, the whole transmit fence on one leaf, the channel exit level with the loads) was built on a copy of place4 outside the flow, at ss with placement parasitics: core_clk insertion 3.13 ns and skew 0.38 ns, transmit clock-to-pin spread 1.70 ns, and WNS -0.94 ns before any timing repair. The flow's clock tree stage has not run with this version, and the figures in the table above are from the earlier one at commit f180219.
