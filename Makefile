@@ -3,10 +3,13 @@ export PDK_ROOT ?= /opt/pdk
 BUILD = build/flow
 RESULTS = $(BUILD)/results/sky130hd/dint/base
 NUM_CORES ?= 8
+# detailed routing gets most of the machine, since nothing else runs beside it
+ROUTE_CORES ?= 14
 CONFIG ?= $(CURDIR)/flow/config.mk
 
+CORES = $(NUM_CORES)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(CORES) \
   $(ORFS_ARGS)
 
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -17,11 +20,11 @@ RTL = $(wildcard $(shell sed -n 's|^ *"\(rtl/.*\.sv\)".*|\1|p' design.json))
 # inputs of each stage, by content
 SYNTH_INPUTS = design.json flow/config.mk constraints/*.sdc
 FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/layout.mk flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/hold_fences.tcl flow/release_fences.tcl flow/post_global_place.tcl flow/stitch.tcl flow/detail_place.tcl flow/padding.tcl flow/fences.tcl
-CTS_INPUTS = $(PLACE_INPUTS) flow/route.mk flow/pre_cts.tcl flow/clock_tree.tcl flow/cts.tcl
+PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/place.mk flow/hold_fences.tcl flow/release_fences.tcl flow/post_global_place.tcl flow/stitch.tcl flow/detail_place.tcl flow/padding.tcl flow/fences.tcl
+CTS_INPUTS = $(PLACE_INPUTS) flow/route.mk flow/pre_cts.tcl flow/clock_tree.tcl flow/cts.tcl flow/transmit.tcl
 ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route.tcl flow/antenna.tcl
 
-.PHONY: all synth floorplan place cts grt route finish scan-shift four-state clock-reports signoff report early check-floorplan bench ci clean FORCE
+.PHONY: all synth floorplan place cts grt route finish scan-shift four-state clock-reports handoff signoff report early check-floorplan bench ci clean FORCE
 
 all: place
 
@@ -85,6 +88,7 @@ cts: place $(BUILD)/stamps/cts.done
 grt: cts $(BUILD)/stamps/route.done
 	$(ORFS) grt
 
+route: private CORES = $(ROUTE_CORES)
 route: grt
 	$(ORFS) route
 
@@ -106,6 +110,14 @@ clock-reports: finish
 	    DINT_REPORT=build/clocks/clocks_$$corner.txt \
 	    openroad -exit -no_splash -threads 2 scripts/clock_report.tcl || exit 1; \
 	done
+
+# hand-off views from the final layout
+handoff: clock-reports
+	scripts/views.sh $(RESULTS) build/handoff
+
+# the whole sign-off: the command, the own scripts, the views and the recorded table
+signoff: finish
+	scripts/signoff.sh
 
 # placed timing at the slow corner in the functional mode, cells by unit, and a layout picture
 report: place

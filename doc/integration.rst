@@ -120,7 +120,7 @@ Each of the nine SRAM macros is assumed to draw 6 mW. The block holds its own st
 Hand-off views
 --------------
 
-The views below are to be written to ``build/handoff/`` from the final layout of the flow, by a ``make handoff`` target that does not exist yet, because the flow stops at placement today. Every view and figure below will come from the flow and the sign-off run, and none is edited by hand. The views are preliminary until the block signs off.
+``make handoff`` writes the views below to ``build/handoff/`` from the final layout of the flow. The clock reports are copied from ``build/clocks/``, so ``make clock-reports`` must be run first. No view is edited by hand, and the views are preliminary until the block signs off.
 
 .. list-table::
    :header-rows: 1
@@ -131,16 +131,22 @@ The views below are to be written to ``build/handoff/`` from the final layout of
      - ``dint.gds``
    * - Abstract
      - ``dint.lef``
-   * - Timing model at ss 100 C 1.60 V and at ff −40 C 1.95 V
-     - ``dint_ss_100C_1v60.lib``, ``dint_ff_n40C_1v95.lib``
-   * - Netlist, with scan
+   * - Timing model at ss 100 C 1.60 V, tt 25 C 1.80 V and ff −40 C 1.95 V
+     - ``dint_ss.lib``, ``dint_tt.lib``, ``dint_ff.lib``
+   * - Netlist, with scan, without the cells that have no signal pins
      - ``dint.v``
-   * - Parasitics, slow corner with maximum RC and fast corner with minimum RC
-     - ``dint_ss_100C_1v60.spef``, ``dint_ff_n40C_1v95.spef``
+   * - Parasitics
+     - ``dint.spef``
    * - Constraints, functional and scan shift
      - ``dint_func.sdc``, ``dint_shift.sdc``
-   * - Clock insertion and skew of ``core_clk``, each lane and the transmit outputs, at both corners
-     - ``reports/``
+   * - Clock insertion and skew of ``core_clk``, each lane and the transmit outputs, at ss and ff
+     - ``reports/clocks_ss.txt``, ``reports/clocks_ff.txt``
+
+The SPEF is the flow's one extraction, made with the platform's single rule set, and it serves every corner. There is no separate SPEF for minimum and maximum RC.
+
+The constraints are the block's SDC for each mode, written flat by ``write_sdc`` on the final layout. Their port delays refer to the register nearest the mean clock arrival at ss and ff, which each file names as a reference pin.
+
+Each timing model is written in a session of its own at one corner, from the functional constraints without their driving cells. The OCV derates of the constraints are not in the models, because ``write_timing_model`` sets them aside, so chip timing must derate the block's instance itself. ``txclk`` and the ``tx_*`` outputs are timed from ``core_clk`` in the models, because Liberty cannot describe a clock generated on an output port. The SRAM macros have a typical view only, so the arcs through them are estimates in the ss and ff models.
 
 The figures that integration needs are filled in from the runs below. No figure is given here before its run.
 

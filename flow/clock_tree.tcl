@@ -224,7 +224,8 @@ namespace eval dint {
       set name core_clk_${level}_$index
       lassign [driver_xy $cluster $place] x y
       set inst [clock_buffer $name $x $y $group]
-      set net [odb::dbNet_create [ord::get_db_block] $name]
+      # A net named like an instance loses its internal nodes when a SPEF is read.
+      set net [odb::dbNet_create [ord::get_db_block] clknet_${level}_$index]
       $net setSigType CLOCK
       [$inst findITerm X] connect $net
       foreach item $cluster {

@@ -33,4 +33,5 @@ export ABC_CLOCK_PERIOD_IN_PS = 13333
 export ADDER_MAP_FILE :=
 
 include $(DINT_ROOT)/flow/layout.mk
+include $(DINT_ROOT)/flow/place.mk
 include $(DINT_ROOT)/flow/route.mk

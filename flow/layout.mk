@@ -12,11 +12,3 @@ export PDN_TCL = $(DINT_ROOT)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
-
-# placement
-export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_GLOBAL_PLACE_TCL = $(DINT_ROOT)/flow/hold_fences.tcl
-export POST_GLOBAL_PLACE_TCL = $(DINT_ROOT)/flow/post_global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(DINT_ROOT)/flow/detail_place.tcl

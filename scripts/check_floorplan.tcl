@@ -22,7 +22,7 @@ proc miss {text} {
 
 # flow settings, from the design's configuration and the stage files it includes
 set settings {}
-foreach file {config.mk layout.mk route.mk} {
+foreach file {config.mk layout.mk place.mk route.mk} {
   set config [open $root/flow/$file]
   foreach line [split [read $config] "\n"] {
     if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {

@@ -5,21 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 export TMPDIR=/tmp
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  echo "== $name: $*"
-  if "$@"; then
-    echo "== $name: pass"
-    passed=$((passed + 1))
-  else
-    echo "== $name: FAIL"
-    failed=$((failed + 1))
-  fi
-}
+source scripts/steps.sh
 
 # read_slang turns a name used before its declaration into an undriven net, which Verilator does not
 rtl=$(sed -n 's|^ *"\(rtl/.*\.sv\)".*|\1|p' design.json | tr '\n' ' ')
@@ -30,7 +16,7 @@ for lib in "$PDK_ROOT"/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_
 done
 step lint yosys -q -p "$libs read_slang -Werror=implicit-net --top dint $rtl"
 
-step function signoff run signoff/dint.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+step function signoff run signoff/dint.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
 step model make -j 12 model
 step place make place
 step early make early

@@ -8,9 +8,13 @@ gds = "build/flow/results/sky130hd/dint/base/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# the flow's copy, with antenna gate areas on the inputs
+lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# the flow's copy, with antenna gate areas on the inputs
+lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[mode]]
 name = "func"

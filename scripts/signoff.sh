@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# Sign-off of the routed block: the command, the own scripts on the final layout, the hand-off
+# views and the comparison with the recorded table. Every step runs; any failure fails the whole.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+results=build/flow/results/sky130hd/dint/base
+source scripts/steps.sh
+
+step signoff signoff run signoff/dint.toml -j 8
+step scan-shift scripts/scan_shift.sh "$results/6_final.v" "$results/dint_scan_chains.txt" build/scan
+step four-state scripts/four_state.sh "$results/6_final.v" build/four_state
+mkdir -p build/clocks
+for corner in ss ff; do
+  step "clocks-$corner" env DINT_ODB="$results/6_final.odb" DINT_SPEF="$results/6_final.spef" \
+    DINT_CORNER="$corner" DINT_REPORT="build/clocks/clocks_$corner.txt" \
+    openroad -exit -no_splash -threads 2 scripts/clock_report.tcl
+done
+step handoff scripts/views.sh "$results" build/handoff
+step table python3 scripts/signoff_table.py build/signoff/dint/report.json build/signoff/dint.csv \
+  --against runs/signoff.csv
+
+echo "signoff: $failed steps failed"
+[ "$failed" -eq 0 ]
