@@ -105,3 +105,25 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - see record
      - n/a
      - ``cts1.rst``
+   * - cts2
+     - 6ad3fd4
+     - clock tree, five-stage core_clk tree
+     - -1.39 (phantom, see record)
+     - -71.0
+     - +0.05
+     - not routed
+     - not run
+     - see record
+     - n/a
+     - ``cts3.rst``
+   * - cts3
+     - 6ad3fd4 and a first transmit.tcl
+     - clock tree with transmit delay cells, global routing failed
+     - +0.002
+     - 0.00
+     - +0.05
+     - 17,150
+     - not run
+     - see record
+     - n/a
+     - ``cts3.rst``
