@@ -115,7 +115,7 @@ clock-reports: finish
 handoff: clock-reports
 	scripts/views.sh $(RESULTS) build/handoff
 
-# the whole sign-off: the command, the own scripts, the views and the recorded table
+# the whole sign-off: the command, the own scripts and the views
 signoff: finish
 	scripts/signoff.sh
 

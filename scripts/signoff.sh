@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Sign-off of the routed block: the command, the own scripts on the final layout, the hand-off
-# views and the comparison with the recorded table. Every step runs; any failure fails the whole.
+# Sign-off of the routed block: the command, which also compares its figures with runs/signoff.csv,
+# the own scripts on the final layout and the hand-off views. Every step runs, and any failure
+# fails the whole.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -17,8 +18,6 @@ for corner in ss ff; do
     openroad -exit -no_splash -threads 2 scripts/clock_report.tcl
 done
 step handoff scripts/views.sh "$results" build/handoff
-step table python3 scripts/signoff_table.py build/signoff/dint/report.json build/signoff/dint.csv \
-  --against runs/signoff.csv
 
 echo "signoff: $failed steps failed"
 [ "$failed" -eq 0 ]
