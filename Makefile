@@ -3,8 +3,8 @@ export PDK_ROOT ?= /opt/pdk
 BUILD = build/flow
 RESULTS = $(BUILD)/results/sky130hd/dint/base
 NUM_CORES ?= 8
-# detailed routing gets most of the machine, since nothing else runs beside it
-ROUTE_CORES ?= 14
+# detailed routing gets most of the machine
+ROUTE_CORES ?= 12
 CONFIG ?= $(CURDIR)/flow/config.mk
 
 CORES = $(NUM_CORES)
