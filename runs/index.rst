@@ -127,3 +127,14 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - see record
      - n/a
      - ``cts3.rst``
+   * - place5
+     - ffd3637
+     - detailed placement, density 0.45
+     - -0.10
+     - -0.57
+     - +0.28
+     - not routed
+     - not run
+     - 64,509
+     - 925,476
+     - ``place5.rst``
