@@ -138,3 +138,14 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 64,509
      - 925,476
      - ``place5.rst``
+   * - cts5, grt5
+     - ffd3637
+     - clock tree, global routing failed
+     - +0.003
+     - 0.00
+     - +0.05
+     - 1,580
+     - not run
+     - see record
+     - n/a
+     - ``grt5.rst``
