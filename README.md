@@ -33,7 +33,7 @@ Figures come from the runs named in the last column (`runs/index.rst`), on the f
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model with its sweep of all 165,529 legal waveform entries, the full RTL (frozen), the twelve-run self-checking testbench, constraints for the functional and scan shift modes, the flow through the clock tree stage with the floorplan, macro placement, pins, fences, channel blockages, power grid, scan flops, eight stitched chains, the designed core_clk tree and the balanced transmit clock, and the scripts for the hand-off views (`make handoff`) and for the whole sign-off (`make signoff`). The scan shift simulation (`scripts/scan_shift.sh`) passes every chain on the stitched place3 netlist, and the four-state simulation (`scripts/four_state.sh`) passes on the synthesized netlist.
+Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model with its sweep of all 165,529 legal waveform entries, the full RTL (frozen), the twelve-run self-checking testbench, constraints for the functional and scan shift modes, the flow through the clock tree stage with the floorplan, macro placement, pins, fences, channel blockages, power grid, scan flops, eight stitched chains, the designed core_clk tree and the balanced transmit clock, and the scripts for the hand-off views (`make handoff`) and for the whole sign-off (`make signoff`). The scan shift simulation (`scripts/scan_shift.sh`) and the four-state simulation (`scripts/four_state.sh`) pass on the netlist after the clock tree stage of run cts5.
 
 Open: global routing (1,580 overflows in run grt5, see its record and `runs/grt5/congestion.png`), and with it detailed routing, GDS, the whole sign-off run in both modes (gate simulation, equivalence, crossings, timing at every corner with extracted parasitics, power, IR drop, DRC, LVS), the own scripts and the hand-off views on the final layout (listed in `signoff/pending`), and the ECO stage. The placed cell count is well above the planned 38,000, because the waveform table holds per-entry start constants for the latency limit and the other units came out larger than their estimates. The count is reported as it is.
 
