@@ -1,7 +1,7 @@
 # placement
-# The window's logic fills its gcells at a density of 0.60, which left global routing with
-# thousands of overflowing cells there, while the block as a whole used a quarter of its tracks.
-export PLACE_DENSITY = 0.45
+# The window's wiring overflows global routing where its cells stand close, while the block as a
+# whole uses a third of its tracks: 17,150 overflows at a density of 0.60, 1,580 at 0.45.
+export PLACE_DENSITY = 0.40
 # free sites on each side of every window cell, in every placement and legalization
 export WINDOW_PADDING = 1
 export GPL_TIMING_DRIVEN = 1

@@ -149,3 +149,25 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - see record
      - n/a
      - ``grt5.rst``
+   * - place6
+     - 4032406, density 0.40
+     - global routing, still iterating at the stop
+     - -0.048 after the tree
+     - -0.1
+     - +0.05
+     - 288 after 15 iterations
+     - not run
+     - 65,341
+     - 933,884
+     - ``place7.rst``
+   * - place7
+     - 4032406, window padding 2
+     - global routing failed
+     - 0.000 after the tree
+     - 0.00
+     - +0.05
+     - 2,526 after 20 iterations
+     - not run
+     - 64,815
+     - 930,268
+     - ``place7.rst``
