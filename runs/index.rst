@@ -155,7 +155,7 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - -0.048 after the tree
      - -0.1
      - +0.05
-     - 288 after 15 iterations
+     - 127 after 25 of 30 iterations
      - not run
      - 65,341
      - 933,884

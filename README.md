@@ -4,7 +4,7 @@ DINT is the DVB-RCS2 return-link burst deinterleaver and turbo codeword assemble
 
 ![Placed block, run place5](runs/place5/layout.png)
 
-The block is **not signed off**. It has been placed on its designed floorplan with eight stitched scan chains, and its clock trees meet every clock limit at ss and ff after the clock tree stage. Global routing still overflows in the window and along the south macros' pin edges (1,580 at a placement density of 0.45, 288 after 15 of 30 iterations at 0.40, now the setting), so detailed routing, GDS and the whole sign-off run have not been reached. The RTL is frozen at commit 612677c (`runs/freeze.rst`).
+The block is **not signed off**. It has been placed on its designed floorplan with eight stitched scan chains, and its clock trees meet every clock limit at ss and ff after the clock tree stage. Global routing still overflows in the window and along the south macros' pin edges (1,580 at a placement density of 0.45, 127 after 25 of 30 iterations at 0.40, now the setting), so detailed routing, GDS and the whole sign-off run have not been reached. The RTL is frozen at commit 612677c (`runs/freeze.rst`).
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ Figures come from the runs named in the last column (`runs/index.rst`), on the f
 | Lane data-minus-clock spread | 1.5 ns | 0.050 and 0.048 ns at ss, 0.021 and 0.022 ns at ff | `runs/grt5.rst` |
 | Lane clock insertion | 2.0 ns | 1.33 and 1.52 ns at ss, 0.53 and 0.61 ns at ff | `runs/grt5.rst` |
 | Transmit clock-to-pin spread | 1.0 ns at both corners | 0.50 ns at ss, 0.19 ns at ff | `runs/grt5.rst` |
-| Global routing overflow | none | 1,580 at density 0.45; 288 after 15 of 30 iterations at 0.40 (not finished) | `runs/grt5.rst`, `runs/place7.rst` |
+| Global routing overflow | none | 1,580 at density 0.45; 127 after 25 of 30 iterations at 0.40 (not finished) | `runs/grt5.rst`, `runs/place7.rst` |
 | Static IR drop | 3% per rail | not run | open |
 | Power on the workload | reported | not run | open |
 | DRC, LVS | clean | not run | open |
@@ -35,7 +35,7 @@ Figures come from the runs named in the last column (`runs/index.rst`), on the f
 
 Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model with its sweep of all 165,529 legal waveform entries, the full RTL (frozen), the twelve-run self-checking testbench, constraints for the functional and scan shift modes, the flow through the clock tree stage with the floorplan, macro placement, pins, fences, channel blockages, power grid, scan flops, eight stitched chains, the designed core_clk tree and the balanced transmit clock, and the scripts for the hand-off views (`make handoff`) and for the whole sign-off (`make signoff`). The scan shift simulation (`scripts/scan_shift.sh`) and the four-state simulation (`scripts/four_state.sh`) pass on the netlist after the clock tree stage of run cts5.
 
-Open: global routing (1,580 overflows in run grt5, 288 and falling in run place6 at the stop, see `runs/place7.rst` and the congestion pictures), and with it detailed routing, GDS, the whole sign-off run in both modes (gate simulation, equivalence, crossings, timing at every corner with extracted parasitics, power, IR drop, DRC, LVS), the own scripts and the hand-off views on the final layout (listed in `signoff/pending`), and the ECO stage. The placed cell count is well above the planned 38,000, because the waveform table holds per-entry start constants for the latency limit and the other units came out larger than their estimates. The count is reported as it is.
+Open: global routing (1,580 overflows in run grt5, 127 after 25 iterations in run place6, see `runs/place7.rst` and the congestion pictures), and with it detailed routing, GDS, the whole sign-off run in both modes (gate simulation, equivalence, crossings, timing at every corner with extracted parasitics, power, IR drop, DRC, LVS), the own scripts and the hand-off views on the final layout (listed in `signoff/pending`), and the ECO stage. The placed cell count is well above the planned 38,000, because the waveform table holds per-entry start constants for the latency limit and the other units came out larger than their estimates. The count is reported as it is.
 
 ## Building and testing
 
