@@ -226,7 +226,7 @@ After a core reset the link is down. The block sends nothing and ignores ``credi
 APB registers
 -------------
 
-The APB4 slave has a 12-bit byte address and 32-bit registers on word addresses. Accesses take several ``pclk`` cycles, because each is carried into the core clock domain and acknowledged. Every access completes within 32 ``pclk`` cycles.
+The APB4 slave has a 12-bit byte address and 32-bit registers on word addresses. Accesses take several ``pclk`` cycles, because each is carried into the core clock domain and acknowledged. The slave starts an access on ``apb_psel`` in the setup phase and raises ``apb_pready`` in the access phase at the earliest, so it does not read ``apb_penable``. Every access completes within 32 ``pclk`` cycles.
 
 An access completes with ``apb_pslverr`` high, and has no effect, in these cases.
 

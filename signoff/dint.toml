@@ -166,6 +166,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+# the APB slave starts its request on psel in the setup phase and raises pready one pclk cycle later
+# at the earliest, in the access phase, so penable carries nothing it needs (DINT interface, APB registers)
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave starts on psel in the setup phase and answers in the access phase at the earliest"
+
 # ---- clock-domain crossings, functional mode
 [[crossing]]
 scheme = "synchroniser"
