@@ -34,21 +34,6 @@ module dint_asm_win #(
 
   localparam int PW = $clog2(WIN_DEPTH);
 
-  // lowest set bit, through a log-depth prefix OR because the select loop is the longest path
-  function automatic logic [WIN_DEPTH-1:0] lowest(input logic [WIN_DEPTH-1:0] value);
-    logic [WIN_DEPTH-1:0] below;
-    logic [WIN_DEPTH-1:0] next;
-    below = {value[WIN_DEPTH-2:0], 1'b0};
-    for (int span = 1; span < WIN_DEPTH; span = 2 * span) begin
-      next = below;
-      for (int c = span; c < WIN_DEPTH; c++) begin
-        next[c] = below[c] || below[c-span];
-      end
-      below = next;
-    end
-    return value & ~below;
-  endfunction
-
   // slot word against one read per macro, picked by the slot's one-hot macro
   function automatic logic same_word(input logic [7:0] macro, input logic [8:0] word_row,
                                      input logic [7:0] read_en, input logic [7:0][8:0] read_row);
@@ -95,6 +80,19 @@ module dint_asm_win #(
 
   // select per macro: oldest couple from the head, lowest slot inside it
 
+  // couple j goes before couple c when only j is at or past the head, or when both are on the same
+  // side of the head and j is lower. This depends on the head alone, so it settles while the requests
+  // form, and each couple's grant is then one AND-OR over the other couples' requests.
+  logic [WIN_DEPTH-1:0][WIN_DEPTH-1:0] ahead;
+
+  always_comb begin
+    for (int c = 0; c < WIN_DEPTH; c++) begin
+      for (int j = 0; j < WIN_DEPTH; j++) begin
+        ahead[c][j] = (older[j] && !older[c]) || (older[j] == older[c] && j < c);
+      end
+    end
+  end
+
   logic [7:0]      grant_valid;
   logic [7:0][8:0] grant_row;
 
@@ -102,7 +100,7 @@ module dint_asm_win #(
     logic [WIN_DEPTH-1:0][5:0] request;
     logic [WIN_DEPTH-1:0][5:0] slot_first;
     logic [WIN_DEPTH-1:0]      couple_request;
-    logic [WIN_DEPTH-1:0]      couple_grant;
+    logic [WIN_DEPTH-1:0]      couple_blocked;
     logic [WIN_DEPTH-1:0][8:0] couple_row;
 
     always_comb begin
@@ -114,6 +112,7 @@ module dint_asm_win #(
       end
     end
 
+    // row of the lowest requesting slot, zero for a couple without a request
     always_comb begin
       for (int c = 0; c < WIN_DEPTH; c++) begin
         slot_first[c][0] = request[c][0];
@@ -130,14 +129,10 @@ module dint_asm_win #(
     end
 
     always_comb begin
-      if (|(couple_request & older)) begin
-        couple_grant = lowest(couple_request & older);
-      end else begin
-        couple_grant = lowest(couple_request);
-      end
       grant_row[m] = 9'd0;
       for (int c = 0; c < WIN_DEPTH; c++) begin
-        grant_row[m] = grant_row[m] | ({9{couple_grant[c]}} & couple_row[c]);
+        couple_blocked[c] = |(couple_request & ahead[c]);
+        grant_row[m] = grant_row[m] | ({9{!couple_blocked[c]}} & couple_row[c]);
       end
     end
 

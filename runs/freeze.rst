@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 612677c. Every later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, given in its commit and in the run record that follows it. No file under ``rtl/`` has changed since that commit.
+The RTL is frozen at commit 612677c. Every later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, given in its commit and in the run record that follows it. One change followed: the window's couple select (``rtl/dint_asm_win.sv``), for the setup misses of run place9 at global routing, all in the select-and-mark loop (``dr2.rst``).
 
 At freeze the testbench passes all twelve runs, covers 99.8% of the lines and 99.4% of the branches, and catches 26 of 30 mutants overall and 18 of 20 in control logic (``signoff run --only bench,coverage,mutants`` at commit 080156a, whose RTL is that of 612677c). Coverage joins the CI checks from here on.
 
