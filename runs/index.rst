@@ -204,3 +204,47 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 64,967 placed
      - 931,299
      - ``place9.rst``
+   * - route9
+     - b91b90f
+     - detailed routing of place9 again, stopped after ten iterations
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2,029 router markers after 10 iterations
+     - 64,967 placed
+     - 931,299
+     - ``route9.rst``
+   * - grt9r
+     - b91b90f, met1 adjustment 0.70 on pin-dense tiles
+     - global routing stopped unfinished
+     - n/a
+     - n/a
+     - n/a
+     - 3,224 congested cells after 20 extra iterations
+     - not run
+     - 64,967 placed
+     - 931,299
+     - ``route9.rst``
+   * - dr2
+     - 1cb7914 RTL, density 0.40
+     - global routing failed (GRT-0116)
+     - -0.087 after the tree (-1.12 at placement)
+     - -17.6
+     - +0.05 (flow margin)
+     - 7
+     - not run
+     - 65,570 placed
+     - n/a
+     - ``dr2.rst``
+   * - place10
+     - 09b12b2
+     - global routing passed, detailed routing unfinished
+     - -2.20 at global routing (-0.447 before antenna repair, -1.29 at placement)
+     - -354.8
+     - +0.05 (flow margin)
+     - 0
+     - see record
+     - 66,566 placed
+     - 956,251
+     - ``place10.rst``
