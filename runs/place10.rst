@@ -86,3 +86,47 @@ With global-routing parasitics the flow's repair left setup WNS -0.447 ns and TN
 Antenna repair (``flow/antenna.tcl``) found 3,120 violations and put in 14,873 diodes and about 1,500 jumpers over five rounds, 2,823 of the diodes on clock nets. The legalizations logged in the stage moved cells by 891, 1,441 and 307 um in total, so they do not explain what followed. At the end of the stage the flow's report gives setup WNS -2.20 ns and TNS -354.8 ns (``5_global_route.rpt``), the worst path from ``g_couple[3].onehot_q[31]`` to ``g_couple[1].wait2_q[4]``.
 
 The same database timed in a session of its own at ss gives -0.04 ns with placement parasitics and -2.31 ns (TNS -361.9 ns) with global-routing parasitics, so the loss lies in the routes that global routing chose. On the worst path a ``nand2_2`` drives 0.27 pF into six loads whose bounding box is 325 um round, about four times the wire that such a box needs, and the launching flop's gated group clock (``clknet_group_418``, from couple 3's clock gate) spans 936 um, which puts its leaf at 3.84 ns. At the lower density each couple's entry registers and the select logic spread over more of the channel, and their nets go round the window's busy tiles. Place9 lost 0.9 ns the same way at a density of 0.40. Not yet tried: grouping each couple's registers near its clock gate, and giving global routing the critical nets first (``-critical_nets_percentage``).
+
+Detailed routing
+----------------
+
+Started from ``5_1_grt.odb`` on 14 threads at 10:36 and still running at the stop, which ends it, so no routed database was written. Violations after each iteration (DRT-0199), with place9's at the same iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - place10
+     - 83,254
+     - 40,651
+     - 38,449
+     - 9,023
+     - 3,211
+     - 1,862
+     - 1,229
+     - 959
+     - 742
+     - 631
+   * - place9
+     - 90,035
+     - 52,605
+     - 49,791
+     - 16,230
+     - 8,160
+     - 5,864
+     - 4,212
+     - 3,289
+     - 2,379
+     - 2,029
+
+Iterations 0 to 3 took 8 to 12 minutes each and the later ones 2 to 8. After iteration 9 place10 has less than a third of place9's violations, but the fall has slowed to a fifth an iteration. The report after iteration 5 (``5_route_drc.rpt-5.rpt``) has 1,664 of its 1,862 markers on met1 (983 shorts and 866 spacing in all), and the densest 100 um squares are again in the window, at x = 2,300 to 2,700 um and y = 1,100 to 1,200 um. The window's pin density is still the limit, now in fewer tiles.
