@@ -244,7 +244,7 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - -354.8
      - +0.05 (flow margin)
      - 0
-     - see record
+     - 631 router markers after 10 iterations
      - 66,566 placed
      - 956,251
      - ``place10.rst``

@@ -25,7 +25,7 @@ Figures come from the runs named in the last column (`runs/index.rst`). Clock fi
 | Lane clock insertion | 2.0 ns | 1.37 and 1.33 ns at ss, 0.55 and 0.53 ns at ff | `runs/place10.rst` |
 | Transmit clock-to-pin spread | 1.0 ns at both corners | 0.42 ns at ss, 0.15 ns at ff | `runs/place10.rst` |
 | Global routing overflow | none | 0 | `runs/place10.rst` |
-| Detailed routing | no violation | not finished; place9 stopped at 2,029 violations after ten iterations, nearly all met1 in the window | `runs/route9.rst`, `runs/place10.rst` |
+| Detailed routing | no violation | not finished: place10 at 631 violations after ten iterations (place9 2,029), nearly all met1 in the window | `runs/place10.rst`, `runs/route9.rst` |
 | Static IR drop | 3% per rail | not run | open |
 | Power on the workload | reported | not run | open |
 | DRC, LVS | clean | not run | open |
@@ -40,7 +40,7 @@ Closed: the specification and interface (`doc/`), the review table (`doc/design_
 Open, each with its figure in `signoff/pending`:
 
 - Setup timing of the window's select-and-mark loop (DR2). The shorter couple select cut the placed TNS to a quarter at the old density, but place10 still misses by 0.45 ns after the flow's repair and by 2.20 ns once antenna repair has run at global routing; the cause of that last loss is not yet separated.
-- Detailed routing. At a density of 0.40 it stalled on met1 in the window's pin-dense tiles. The density is now 0.32, and detailed routing of place10 had not finished at the stop.
+- Detailed routing. At a density of 0.40 it stalled on met1 in the window's pin-dense tiles. The density is now 0.32, and detailed routing of place10 was at 631 violations after ten iterations, against 2,029 for place9, when the session stopped.
 - The core_clk tree of place10 misses insertion and skew at ss at one macro clock pin.
 - The rtl check, which fails on registers that synthesis recoded or merged (`runs/route9.rst`).
 - With routing: GDS, the ECO stage, the whole sign-off run in both modes (timing at every corner with extracted parasitics, power, IR drop, DRC, LVS), the own scripts and the hand-off views on the final layout. The ECO stage and the sign-off scripts have not run on a routed layout.
