@@ -64,7 +64,7 @@ switch -- $corner {
   }
   ff {
     set liberty $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib
-    set core_limits {info info}
+    set core_limits {info 0.6}
   }
   default {
     puts stderr "clock_report: DINT_CORNER must be ss or ff, not $corner"
