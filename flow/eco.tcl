@@ -2,9 +2,8 @@
 # Timing at both corners from parasitics extracted off the routed wires; where setup or hold is
 # missed, the resizer repairs it, the changed cells are legalized and only the nets whose pins
 # changed or moved are routed again. The result is 5_4_eco.odb, which the flow copies to
-# 5_route.odb ahead of the finishing stage. With nothing missed the database passes unchanged; so
-# it does with a miss deeper than ECO_LIMIT (ns, default 0.2), which is for placement to mend, not
-# for an ECO.
+# 5_route.odb ahead of the finishing stage. A setup miss deeper than ECO_LIMIT (ns, default 0.2)
+# is for placement to mend and is left alone; hold misses are repaired at any depth.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(DINT_ROOT)/flow/padding.tcl
@@ -32,14 +31,15 @@ proc dint_eco_slacks {label} {
 
 dint_eco_extract
 set before [dint_eco_slacks before]
-set worst [tcl::mathfunc::min {*}$before]
-if {$worst >= 0} {
-  puts "dint eco: no setup or hold miss, database unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  exit
+set worst_setup [tcl::mathfunc::min {*}[lmap {setup hold} $before {set setup}]]
+set worst_hold [tcl::mathfunc::min {*}[lmap {setup hold} $before {set hold}]]
+set repair_setup [expr {$worst_setup < 0 && $worst_setup >= -$limit}]
+set repair_hold [expr {$worst_hold < 0}]
+if {$worst_setup < -$limit} {
+  puts [format "dint eco: setup miss %.3f ns is deeper than the ECO limit of %.2f ns and is left alone" $worst_setup $limit]
 }
-if {$worst < -$limit} {
-  puts [format "dint eco: worst miss %.3f ns is deeper than the ECO limit of %.2f ns, database unchanged" $worst $limit]
+if {!$repair_setup && !$repair_hold} {
+  puts "dint eco: nothing to repair, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
@@ -62,10 +62,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-if {[lindex $before 0] < 0 || [lindex $before 2] < 0} {
+if {$repair_setup} {
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
 detailed_placement
 check_placement -verbose
 
