@@ -46,12 +46,15 @@ if {!$repair_setup && !$repair_hold} {
 
 # signature of every signal net (its instance pins) and place of every instance, before the edits
 set block [ord::get_db_block]
+proc dint_is_supply {net} {
+  return [expr {[$net getSigType] in {POWER GROUND}}]
+}
 proc dint_net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
-  if {![[$net getSigType] isSupply]} {
+  if {![dint_is_supply $net]} {
     dict set pins_before [$net getName] [dint_net_pins $net]
   }
 }
@@ -74,7 +77,7 @@ check_placement -verbose
 # nets whose pins changed, or whose instances moved or changed size, lose their wires
 set touched {}
 foreach net [$block getNets] {
-  if {[[$net getSigType] isSupply]} {
+  if {[dint_is_supply $net]} {
     continue
   }
   set name [$net getName]
