@@ -7,6 +7,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(DINT_ROOT)/flow/padding.tcl
+# The router's antenna diodes stand inside the window's padding, which served routing only, so it
+# is dropped here and conb_1's, a layout rule, stays.
+set_placement_padding -instances [get_cells u_asm/u_win/*] -left 0 -right 0
 set_propagated_clock [all_clocks]
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
@@ -71,7 +74,20 @@ if {$repair_setup} {
 if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 }
+# only new and resized cells may move, so that few nets lose their wires
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $place_before $name]
+      && [lindex [dict get $place_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # nets whose pins changed, or whose instances moved or changed size, lose their wires
@@ -100,7 +116,9 @@ foreach net [$block getNets] {
   }
 }
 puts "dint eco: [llength $touched] nets to route again"
-global_route -end_incremental
+# The window's tiles are full, so the few rerouted nets may share a tile over its capacity. The
+# detailed router clears that.
+global_route -end_incremental -allow_congestion
 
 set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $::env(NUM_CORES)}]
 set_thread_count $threads
