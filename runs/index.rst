@@ -248,3 +248,14 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 66,566 placed
      - 956,251
      - ``place10.rst``
+   * - route10
+     - 09b12b2 (sign-off at 2f5a7ef)
+     - routed, GDS, whole sign-off run (FAIL)
+     - -3.385 (func, ss)
+     - -475.8
+     - -0.324 (ss), -0.144 (ff)
+     - 0
+     - 0 router, 0 KLayout, LVS clean
+     - 638,379 with fill
+     - 1,032,980
+     - ``route10.rst``
