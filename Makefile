@@ -18,7 +18,7 @@ SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(BUILD)/lef/$(macro).lef)
 RTL = $(wildcard $(shell sed -n 's|^ *"\(rtl/.*\.sv\)".*|\1|p' design.json))
 
 # inputs of each stage, by content
-SYNTH_INPUTS = design.json flow/config.mk constraints/*.sdc
+SYNTH_INPUTS = design.json flow/config.mk flow/synth_names.tcl constraints/*.sdc
 FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/layout.mk flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/place.mk flow/hold_fences.tcl flow/release_fences.tcl flow/post_global_place.tcl flow/stitch.tcl flow/detail_place.tcl flow/padding.tcl flow/fences.tcl
 CTS_INPUTS = $(PLACE_INPUTS) flow/route.mk flow/pre_cts.tcl flow/clock_tree.tcl flow/cts.tcl flow/transmit.tcl

@@ -31,6 +31,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 13333
 # Adders go to the parallel-prefix map, because the kit's full-adder cells chained the address
 # generators to 23.4 ns at ss (12.4 ns without them, for 3.5% more cells).
 export ADDER_MAP_FILE :=
+export SYNTH_CANONICALIZE_TCL = $(DINT_ROOT)/flow/synth_names.tcl
 
 include $(DINT_ROOT)/flow/layout.mk
 include $(DINT_ROOT)/flow/place.mk
