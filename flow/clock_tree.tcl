@@ -2,12 +2,14 @@ namespace eval dint {
   # clock wire capacitance in pF per um, met3 as the parasitics estimate takes it
   variable clock_wire_cap 2.14962e-4
 
-  # Load budgets in pF for each level of drivers. Group drivers under a gate take more, so that
-  # the gate, a weak driver, sees fewer of them.
-  variable leaf_budget 0.20
+  # Load budgets in pF for each level of drivers, held near 0.2 pF because a clkbuf_16 at ss
+  # takes close to 0.2 ns more for each further 0.1 pF, slew included. Regions and group drivers
+  # beside a gate take more, so that the gate, a weak driver, sees fewer of them.
+  variable leaf_budget 0.15
   variable group_budget 0.20
   variable gated_group_budget 0.30
   variable region_budget 0.20
+  variable gated_region_budget 0.28
   variable branch_budget 0.22
   variable root_budget 0.30
   variable gate_budget 0.06
@@ -15,12 +17,18 @@ namespace eval dint {
   # fewest sinks on a leaf
   variable leaf_minimum 6
 
-  # share of the way from the exit to its loads at which a region driver stands
+  # share of the way from the exit to its loads at which a region driver stands, and from a gate
+  # on the trunk to its leaves at which a group driver stands
   variable region_reach 0.5
+  variable group_reach 0.5
+
+  # gates on the trunk: how near their leaves must come, and spacing in um
+  variable trunk_reach 250.0
+  variable gate_pitch 12.0
 
   # balancing: slew limits in ns at the sinks and inside the tree, sizes, tolerance and passes
   variable slew_limit 0.45
-  variable inner_slew_limit 0.70
+  variable inner_slew_limit 0.48
   variable clock_sizes {16 8 4 2 1}
   variable balance_tolerance 0.03
   variable balance_passes 5
@@ -127,26 +135,38 @@ namespace eval dint {
     return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
   }
 
+  # the point of the items' bounding box nearest xy
+  proc nearest_in_box {items xy} {
+    lassign $xy x y
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    return [list [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
+      [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]]
+  }
+
   proc driver_xy {items place} {
     set centre [centroid $items]
     return [expr {[llength $place] ? [{*}$place $centre] : $centre}]
   }
 
-  # Split items in halves along the longer side until each part stays within
-  # budget, driven from its centroid or from where place puts it.
+  # Split items along the longer side until each part stays within budget, driven from its
+  # centroid or from where place puts it. A cluster a few times over budget is cut in as many
+  # parts at once, because halving would leave most parts near half the budget.
   proc split_by_load {items budget {place {}}} {
-    if {[llength $items] == 1 || [cluster_load $items [driver_xy $items $place]] <= $budget} {
+    set load [expr {[llength $items] == 1 ? 0.0 : [cluster_load $items [driver_xy $items $place]]}]
+    if {$load <= $budget} {
       return [list $items]
     }
+    set parts [expr {$load > 1e8 ? 2 : max(2, int(ceil($load / $budget)))}]
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
-    set half [expr {[llength $sorted] / 2}]
+    set first [expr {max(1, min([llength $sorted] - 1, round([llength $sorted] * ($parts / 2) / double($parts))))}]
     return [concat \
-      [split_by_load [lrange $sorted 0 [expr {$half - 1}]] $budget $place] \
-      [split_by_load [lrange $sorted $half end] $budget $place]]
+      [split_by_load [lrange $sorted 0 [expr {$first - 1}]] $budget $place] \
+      [split_by_load [lrange $sorted $first end] $budget $place]]
   }
 
   # A cluster of fewer than minimum items joins the nearest cluster that can take it within a
@@ -250,6 +270,53 @@ namespace eval dint {
     return [list {*}[iterm_xy $iterm] [pin_cap [$inst getMaster] [[$iterm getMTerm] getName]] $iterm $iterm]
   }
 
+  proc gate_xy {gate} {
+    set box [$gate getBBox]
+    return [list [dbu [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+
+  proc move_gate {gate xy} {
+    lassign $xy x y
+    set master [$gate getMaster]
+    $gate setLocation [expr {[um $x] - [$master getWidth] / 2}] [expr {[um $y] - [$master getHeight] / 2}]
+  }
+
+  proc connect_gate {gate drivers} {
+    variable children
+    set net [[$gate findITerm GCLK] getNet]
+    foreach item $drivers {
+      [lindex $item 3] connect $net
+    }
+    set children($gate) [lmap item $drivers {lindex $item 4}]
+  }
+
+  # Positions at least pitch apart for wanted positions in rising order, each run of crowded
+  # positions centred on what it wanted.
+  proc spread_along {wanted pitch} {
+    set spots {}
+    set runs {}
+    foreach want $wanted {
+      if {[llength $spots] && [lindex $spots end] + $pitch > $want} {
+        lappend spots [expr {[lindex $spots end] + $pitch}]
+        lset runs end [concat [lindex $runs end] [list [expr {[llength $spots] - 1}]]]
+      } else {
+        lappend spots $want
+        lappend runs [list [expr {[llength $spots] - 1}]]
+      }
+    }
+    foreach run $runs {
+      set shift 0.0
+      foreach index $run {
+        set shift [expr {$shift + [lindex $wanted $index] - [lindex $spots $index]}]
+      }
+      set shift [expr {$shift / [llength $run]}]
+      foreach index $run {
+        lset spots $index [expr {[lindex $spots $index] + $shift}]
+      }
+    }
+    return $spots
+  }
+
   proc build_core_clock_tree {} {
     variable keep_out
     variable macro_halo
@@ -262,6 +329,10 @@ namespace eval dint {
     variable root_budget
     variable gate_budget
     variable region_reach
+    variable trunk_reach
+    variable gate_pitch
+    variable gated_region_budget
+    variable group_reach
     variable count
     variable children
     variable kind
@@ -337,81 +408,91 @@ namespace eval dint {
       dict lappend leaves $gate {*}[drive_clusters leaf $clusters {} $fence]
     }
 
-    # Each gate moves to the middle of its leaves. A gate that can drive them itself is fed like a
-    # group driver, and a larger one gets group drivers beside it. The move lengthens the enable
-    # net, which repair_design buffers at global routing.
-    set top {}
+    # The tree leaves the corridor in the channel, level with the middle of the leaves.
+    lassign [corridor_span] west east
+    set south_top [dbu [[[store 4] getBBox] yMax]]
+    set north_bottom [dbu [[[store 0] getBBox] yMin]]
+    set middle_y [lindex [centroid [concat {*}[dict values $leaves]]] 1]
+    set middle_y [expr {min(max($middle_y, $south_top + 20.0), $north_bottom - 20.0)}]
+    set middle [list [expr {($west + $east) / 2.0}] $middle_y]
+
+    # root position beside the pin
+    set box [$port getBBox]
+    lassign [core] x0 y0 x1 y1
+    set root_xy [list [dbu [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {$y0 + 2.0}]]
+    set trunk_x [lindex $middle 0]
+
+    # Small gates drive their leaves from the middle of them. A gate whose leaves reach the trunk
+    # stands where the trunk meets their box and takes a root's output, which spares it a branch
+    # stage, and the others stand among their leaves with group drivers beside them. The moves
+    # lengthen the enable nets, which repair_design buffers.
+    set branch_loads {}
     set ungated {}
     set small {}
+    set trunk_gates {}
     dict for {gate items} $leaves {
       if {$gate eq ""} {
         lappend ungated {*}[drive_clusters group [split_by_load $items $group_budget]]
         continue
       }
-      lassign [legal_target {*}[centroid $items]] x y
-      set master [$gate getMaster]
-      $gate setLocation [expr {[um $x] - [$master getWidth] / 2}] [expr {[um $y] - [$master getHeight] / 2}]
-      set net [[$gate findITerm GCLK] getNet]
       set kind($gate) gate
-      set clock [list $x $y [pin_cap $master CLK] [$gate findITerm CLK] $gate]
+      set master [$gate getMaster]
+      lassign [centroid $items] x y
       if {[cluster_load $items [list $x $y]] <= $gate_budget} {
+        move_gate $gate [legal_target $x $y]
+        set net [[$gate findITerm GCLK] getNet]
         foreach item $items {
           [lindex $item 3] connect $net
         }
         set children($gate) [lmap item $items {lindex $item 4}]
-        lappend small $clock
+        lappend small [list {*}[gate_xy $gate] [pin_cap $master CLK] [$gate findITerm CLK] $gate]
         continue
       }
-      set place [list at [list $x $y]]
-      set drivers [drive_clusters group [split_by_load $items $gated_group_budget $place] $place]
-      foreach item $drivers {
-        [lindex $item 3] connect $net
+      lassign [nearest_in_box $items [list $trunk_x $middle_y]] x y
+      if {abs($x - $trunk_x) + max(0.0, $y - $middle_y) <= $trunk_reach} {
+        set ys [lmap item $items {lindex $item 1}]
+        set want [expr {min(max([lindex [centroid $items] 1], [tcl::mathfunc::min {*}$ys]), $middle_y)}]
+        lappend trunk_gates [list $gate $items $want]
+        continue
       }
-      set children($gate) [lmap item $drivers {lindex $item 4}]
-      lappend top $clock
+      move_gate $gate [legal_target $x $y]
+      set place [list at [gate_xy $gate]]
+      connect_gate $gate [drive_clusters group [split_by_load $items $gated_group_budget $place] $place]
+      lappend branch_loads [list {*}[gate_xy $gate] [pin_cap $master CLK] [$gate findITerm CLK] $gate]
     }
 
-    # The tree leaves the corridor in the channel, level with the middle of its loads.
-    lassign [corridor_span] west east
-    set south_top [dbu [[[store 4] getBBox] yMax]]
-    set north_bottom [dbu [[[store 0] getBBox] yMin]]
-    set middle_y [lindex [centroid [concat $top $ungated $small]] 1]
-    set middle_y [expr {min(max($middle_y, $south_top + 20.0), $north_bottom - 20.0)}]
-    set middle [list [expr {($west + $east) / 2.0}] $middle_y]
+    # Gates on the trunk are spaced out along it around the height that suits each. Each drives
+    # regions beside it, and their group drivers stand halfway out to the leaves, because a gate's
+    # leaves can spread over most of the channel.
+    set root_loads {}
+    set trunk_gates [lsort -real -index 2 $trunk_gates]
+    foreach entry $trunk_gates spot [spread_along [lmap entry $trunk_gates {lindex $entry 2}] $gate_pitch] {
+      lassign $entry gate items
+      set spot [expr {min(max($spot, [lindex $root_xy 1] + $gate_pitch), $middle_y)}]
+      move_gate $gate [legal_target $trunk_x $spot]
+      set place [list toward [gate_xy $gate] $group_reach]
+      set groups [drive_clusters group [split_by_load $items $group_budget $place] $place]
+      set place [list at [gate_xy $gate]]
+      connect_gate $gate [drive_clusters region [split_by_load $groups $gated_region_budget $place] $place]
+      lappend root_loads [list {*}[gate_xy $gate] [pin_cap [$gate getMaster] CLK] [$gate findITerm CLK] $gate]
+    }
 
-    # Region drivers over the ungated groups, level with the larger gates. Each stands halfway
-    # out from the exit, so that its branch and itself share the long wire. Small gates get
-    # regions of their own, which can then be slowed to match without slowing their neighbours.
+    # Region drivers over the ungated groups. Each stands halfway out from the exit, so that its
+    # branch and itself share the long wire. Small gates get regions of their own, which can then
+    # be slowed to match without slowing their neighbours.
     set place [list toward $middle $region_reach]
     foreach items [list $ungated $small] {
-      lappend top {*}[drive_clusters region [split_by_load $items $region_budget $place] $place]
+      lappend branch_loads {*}[drive_clusters region [split_by_load $items $region_budget $place] $place]
     }
 
     # branches at the exit
     set place [list at $middle]
-    set clusters [split_by_load $top $branch_budget $place]
-    set branches [drive_clusters branch $clusters $place]
+    lappend root_loads {*}[drive_clusters branch [split_by_load $branch_loads $branch_budget $place] $place]
 
-    # Roots beside the pin each drive a trunk up the corridor. They take the branches in turn
-    # around the exit, so that neighbouring loads share a root.
-    set box [$port getBBox]
-    lassign [core] x0 y0 x1 y1
-    set root_xy [list [dbu [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {$y0 + 2.0}]]
-    set turn {}
-    foreach cluster $clusters item $branches {
-      lassign [centroid $cluster] x y
-      set angle [expr {atan2($y - $middle_y, $x - [lindex $middle 0]) + acos(0)}]
-      lappend turn [list [expr {$angle < 0 ? $angle + 4 * acos(0) : $angle}] $item]
-    }
-    set turn [lmap entry [lsort -real -index 0 $turn] {lindex $entry 1}]
-    set trunk [cluster_load [lrange $branches 0 0] $root_xy]
-    set size [expr {max(1, int(($root_budget - $trunk) / [lindex $branches 0 2]) + 1)}]
-    set size [expr {int(ceil(double([llength $turn]) / ceil(double([llength $turn]) / $size)))}]
-    set clusters {}
-    for {set first 0} {$first < [llength $turn]} {incr first $size} {
-      lappend clusters [lrange $turn $first [expr {$first + $size - 1}]]
-    }
-    set roots [drive_clusters root $clusters [list at $root_xy]]
+    # Roots beside the pin each drive a trunk up the corridor, to gates along it and branches at
+    # the exit.
+    set place [list at $root_xy]
+    set roots [drive_clusters root [split_by_load $root_loads $root_budget $place] $place]
     foreach iterm [loads_of $source] {
       error "dint clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] left on core_clk"
     }
