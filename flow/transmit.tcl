@@ -80,10 +80,11 @@ namespace eval dint {
       [$front findITerm X] connect $delayed
       $input connect $delayed
       set best [pick_delay $front $clock_pin]
-      set_dont_touch [get_cells [$front getName]]
     }
-    set_dont_touch [get_cells [$driver getName]]
+
+    # global_connect skips dont_touch cells, which left the delay cell off the supplies
     global_connect
+    set_dont_touch [get_cells [list [$driver getName] {*}[expr {[info exists front] ? [$front getName] : {}}]]]
   }
 
   proc pick_delay {inst clock_pin} {
