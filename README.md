@@ -2,48 +2,54 @@
 
 DINT is the DVB-RCS2 return-link burst deinterleaver and turbo codeword assembler of a satellite hub demodulator. It takes bursts of 6-bit soft symbols from two source-synchronous lanes, stores each burst striped over eight SRAM macros, and reads it back in turbo codeword order as duobinary couples on a forwarded-clock transmit port. It is one flat block in SystemVerilog on sky130 HD with a 75 MHz core clock, nine SRAM macros, APB4 control, full scan and clock gating.
 
-![Placed block, run place10](runs/place10/layout.png)
+![Routed block, run route10](runs/route10/routing.png)
 
-The block is **not signed off**. It is placed on its designed floorplan with eight stitched scan chains and routes globally with no overflow, but detailed routing has not yet reached zero violations, so no GDS exists and the whole sign-off run has not been made. Setup timing is not met: the window's select-and-mark loop misses at ss. The RTL was frozen at commit 612677c (`runs/freeze.rst`); one change followed, a shorter couple select in the window (commit 1cb7914, `runs/dr2.rst`). The figures below come from run place10 (commit 09b12b2) unless the row says otherwise.
+The block is **not signed off**. Run route10 is the first routed layout: detailed routing ended with no violation, and the GDS passes DRC and LVS. Its whole sign-off run (`signoff run signoff/dint.toml`, both modes, ss, tt and ff) ended `SIGNOFF FAIL` with 23 checks passing and six failing: slack, electrical, clocks, grid, ir and rtl. Each failure now has a row in `signoff/pending`. The verdict was FAIL and not OPEN because those rows had keys the command did not count, which is corrected. The RTL was frozen at commit 612677c (`runs/freeze.rst`); one change followed, a shorter couple select in the window (commit 1cb7914, `runs/dr2.rst`).
+
+The figures below come from run route10: RTL of commit 1cb7914, flow of commit 09b12b2, sign-off at commit 2f5a7ef (`runs/route10.rst`, `runs/signoff.csv`). The flow at the head of the repository has since changed in three places that route10 does not carry: synthesis keeps state encodings (`runs/syn11.rst`), the core_clk tree stands the wide clock gates on the trunk (`runs/cts11.rst`), and the txclk delay cell is connected to the supplies. Their placement passes the landing checks; they have not been routed.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/index.rst`). Clock figures use placement parasitics, because no routed layout exists yet.
-
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Throughput, lowest over bursts | at least 600 couples per 1000 cycles | 800 (workload), 625 (window, worst legal entry at WIN_DEPTH 8) | bench `workload`, `window` |
-| Peak throughput | 1000 | 1000 | bench `workload` |
-| Latency, FIFO to first couple | at most 14 core cycles | 12 | bench `workload` |
+| Throughput, lowest over bursts | at least 600 couples per 1000 cycles | 800 (workload), 625 (window, worst legal entry at WIN_DEPTH 8) | route10 sign-off, bench `window` |
+| Peak throughput | 1000 | 1000 | route10 sign-off |
+| Latency, FIFO to first couple | at most 14 core cycles | 12 | route10 sign-off |
 | Window model, every legal entry | at least 0.6 couples per cycle | 0.683 at WIN_DEPTH 16, 0.618 at 8 | `runs/model.rst` |
-| Placed cells | about 38,000 (ceiling 76,000) | 66,566 after placement; the antenna diodes (about 15,000) and the repair buffers come on top at global routing | `runs/place10.rst` |
-| Utilization, outline | 45% at 1.6:1 | 46.6%, core 3,428.4 x 2,140.6 um, die 3,452.9 x 2,167.1 um | `runs/place10.rst`, `runs/freeze.rst` |
-| Setup at ss with OCV | WNS at least 0 | -2.20 ns, TNS -354.8 ns at the end of global routing after antenna repair; -0.447 ns after the flow's repair with global-routing parasitics; +0.001 ns after the clock tree stage; -1.29 ns at placement with ideal clocks | `runs/place10.rst` |
-| Hold at ss and ff | at least 0 | met with the flow's 0.05 ns margin at global routing | `runs/place10.rst` |
-| core_clk insertion and skew | 3.5 ns and 0.6 ns at ss | **3.65 ns and 0.87 ns at ss** (one macro clock pin, u_store3 clk1), 1.47 ns and 0.38 ns at ff | `runs/place10.rst` |
-| Lane data-minus-clock spread | 1.5 ns | 0.065 and 0.046 ns at ss, 0.028 and 0.018 ns at ff | `runs/place10.rst` |
-| Lane clock insertion | 2.0 ns | 1.37 and 1.33 ns at ss, 0.55 and 0.53 ns at ff | `runs/place10.rst` |
-| Transmit clock-to-pin spread | 1.0 ns at both corners | 0.42 ns at ss, 0.15 ns at ff | `runs/place10.rst` |
+| Cells | about 38,000 (ceiling 76,000 placed) | 59,186 synthesized; 66,566 placed; in the final layout, 15,518 antenna diodes and 15,248 repair buffers come on top | `runs/place10.rst`, `runs/route10.rst` |
+| Utilization, outline | 45% at 1.6:1 | 46.6% placed, core 3,428.4 x 2,140.6 um, die 3,452.9 x 2,167.1 um | `runs/place10.rst`, `runs/freeze.rst` |
+| Setup, func | WNS at least 0 | **-3.385 ns at ss** (210 endpoints, TNS -475.8 ns), +3.447 at tt, +3.467 at ff | route10 sign-off |
+| Setup, shift | WNS at least 0 | +14.583 at ss, +16.365 at tt, +17.072 at ff | route10 sign-off |
+| Hold, func and shift | at least 0 | **-0.324 ns at ss, -0.213 at tt, -0.144 at ff** (7 to 10 endpoints, total -1.085, -0.958, -0.600 ns) | route10 sign-off |
+| core_clk insertion and skew | 3.5 ns at ss, 0.6 ns | **4.423 and 1.906 ns at ss**, skew **0.806 ns at ff** (extracted) | `runs/route10/clocks_*.txt` |
+| Lane data-minus-clock spread | 1.5 ns | 0.045 and 0.043 ns at ss, 0.019 and 0.017 ns at ff | `runs/route10/clocks_*.txt` |
+| Lane clock insertion | 2.0 ns | 1.076 and 1.046 ns at ss, 0.434 and 0.416 ns at ff | `runs/route10/clocks_*.txt` |
+| Transmit clock-to-pin spread | 1.0 ns at both corners | 0.368 ns at ss, 0.137 ns at ff | `runs/route10/clocks_*.txt` |
+| Clock pin slew (sign-off) | 150 ps at tt | **353.65 ps**, 13,217 of 14,245 pins over | route10 sign-off |
+| Slew and capacitance (sign-off) | 1 ns, Liberty limits | **3,036 pins over the slew limit at ss**, 23 over capacitance, 2 scan ports unbuffered | route10 sign-off |
 | Global routing overflow | none | 0 | `runs/place10.rst` |
-| Detailed routing | no violation | not finished: place10 at 631 violations after ten iterations (place9 2,029), nearly all met1 in the window | `runs/place10.rst`, `runs/route9.rst` |
-| Static IR drop | 3% per rail | not run | open |
-| Power on the workload | reported | not run | open |
-| DRC, LVS | clean | not run | open |
-| Gate simulation, equivalence, crossings, structure | pass | pass on the netlist after global routing of place9; rtl check open | `runs/route9.rst` |
-| Coverage | 90% of lines and branches | 99.8% and 99.4% | `runs/dr2.rst` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `runs/dr2.rst` |
+| Detailed routing | no violation | 0 after 22 iterations and three antenna rounds | route10 sign-off (routing, antenna pass) |
+| DRC, LVS | clean | DRC: 236 KLayout rules, no marker. LVS: 638,379 instances, no open or short | route10 sign-off |
+| Static IR drop | 3% per rail | **not run by the sign-off** (a cell off the supplies); the flow's own analysis gave 0.34 mV on VDD and 0.33 mV on VSS (0.02%) | `runs/route10.rst` |
+| Power on the workload | reported | 130.4 mW, func at tt, SRAMs from their Liberty only | route10 sign-off |
+| Gate simulation, equivalence, crossings, structure | pass | pass (24 of 24, 6 of 6, 11 of 11, 7 of 7) | route10 sign-off |
+| rtl check | pass | **fail**, 3,185 of 14,181 registers (recoded state machine); passes on the syn11 netlist | route10 sign-off, `runs/syn11.rst` |
+| Scan shift, every chain | pass | pass on the final netlist, all eight chains | `runs/route10.rst` |
+| Four-state after reset | no unknown control output | pass on the final netlist | `runs/route10.rst` |
+| Coverage | 90% of lines and branches | 99.8% of lines (1,288 of 1,290), 99.4% of branches (509 of 512) | route10 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | route10 sign-off |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model with its sweep of all 165,529 legal waveform entries, the full RTL, the twelve-run self-checking testbench, constraints for the functional and scan shift modes, the flow through global routing with the floorplan, macro placement, pins, fences, power grid, scan flops, eight stitched chains, the designed core_clk tree, the balanced transmit clock and antenna repair, and the scripts for the ECO stage (`make eco`), the hand-off views (`make handoff`) and the whole sign-off (`make signoff`). Global routing is free of overflow (DR12). On the netlist after global routing of place9, gate simulation, equivalence with the synthesized netlist, crossings and structure pass (`runs/route9.rst`). The scan shift simulation (`scripts/scan_shift.sh`) and the four-state simulation (`scripts/four_state.sh`) pass on the netlist after the clock tree stage of run cts5.
+Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model with its sweep of all 165,529 legal waveform entries, the full RTL, the twelve-run self-checking testbench, constraints for the functional and scan shift modes, and the flow from RTL to GDS with the floorplan, macro placement, pins, fences, power grid, scan flops, eight stitched chains, the designed core_clk tree, the balanced transmit clock and antenna repair. Route10 routes clean and passes DRC, LVS, routing, antenna, crossings, equivalence, gate simulation, structure and the bench goals. The scan shift and four-state simulations pass on its final netlist, and the hand-off views are written from it (`make handoff`).
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup timing of the window's select-and-mark loop (DR2). The shorter couple select cut the placed TNS to a quarter at the old density, but place10 still misses by 0.45 ns after the flow's repair and by 2.20 ns once antenna repair has run at global routing; the cause of that last loss is not yet separated.
-- Detailed routing. At a density of 0.40 it stalled on met1 in the window's pin-dense tiles. The density is now 0.32, and detailed routing of place10 was at 631 violations after ten iterations, against 2,029 for place9, when the session stopped.
-- The core_clk tree of place10 misses insertion and skew at ss at one macro clock pin.
-- The rtl check, which fails on registers that synthesis recoded or merged (`runs/route9.rst`).
-- With routing: GDS, the ECO stage, the whole sign-off run in both modes (timing at every corner with extracted parasitics, power, IR drop, DRC, LVS), the own scripts and the hand-off views on the final layout. The ECO stage and the sign-off scripts have not run on a routed layout.
+- Setup of the window's select-and-mark loop at ss (DR2), -3.385 ns. Weak buffers from placement drive routed wires of up to 0.43 pF, because nothing repairs slew and capacitance after antenna repair reroutes the window's nets at global routing. The same cause gives the electrical failures.
+- core_clk insertion, skew and clock pin slew. The couples' gated clocks arrive late through long group nets, which also causes the hold misses. The tree of `runs/cts11.rst` meets insertion and skew with placement parasitics; the 150 ps clock slew at tt needs smaller leaves still.
+- grid and ir, from the txclk delay cell without supply nets, fixed in the flow but not yet routed.
+- The rtl check, which passes on the synthesis of `runs/syn11.rst`, not yet placed and routed.
+- The ECO stage (`flow/eco.tcl`), which stops in its detailed route with DRT-1010, and whose setup query gives a wrong figure, so route10 went to the finishing stages without its three hold buffers.
 
 The placed cell count is well above the planned 38,000, because the waveform table holds per-entry start constants for the latency limit and the other units came out larger than their estimates. The count is reported as it is.
 
@@ -59,7 +65,7 @@ The project needs the `signoff` command, Verilator, Yosys with read_slang, OpenR
 | `make bench` | the twelve bench runs on the RTL through `signoff` |
 | `make -j12 model` | the window sweep at depths 8 to 32 and the storage model |
 | `make place` | ORFS synthesis, floorplan and placement into `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later flow stages, each from the database of the one before; `eco` repairs timing on the routed database where the miss is within 0.2 ns (`flow/eco.tcl`) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later flow stages, each from the database of the one before; `eco` repairs hold, and setup misses within 0.2 ns, on the routed database (`flow/eco.tcl`, which does not yet complete) |
 | `make scan-shift`, `make four-state`, `make clock-reports` | the own checks on the final layout |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC for both modes and the clock reports into `build/handoff` |
 | `make signoff` | the whole flow to GDS, `signoff run`, the own checks on the final layout and the hand-off views |
