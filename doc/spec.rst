@@ -426,7 +426,7 @@ Utilization counts the standard cells and the macros over the core area, as the 
 Clock trees
 -----------
 
-``core_clk`` enters mid-south, rises through the corridor to the centre of the channel and runs as a buffered spine west and east, with branches to each macro's ``clk0`` and ``clk1`` and to the flop clusters. The farthest sink is about 3.4 mm from the pin. Each lane clock gets a local tree inside its fence. ``txclk`` leaves from a leaf of the ``core_clk`` tree inside the transmit fence, so data and clock share the last stages of the tree.
+``core_clk`` enters mid-south, rises through the corridor to the centre of the channel and runs as a buffered spine west and east, with branches to each macro's ``clk0`` and ``clk1`` and to the flop clusters. The farthest sink is about 3.4 mm from the pin. A clock gate whose flops spread along the spine (the waveform table entries, the window's couples and the address generators) stands on the spine and drives its own region buffers, so that its gated clock does not cross the channel on a single long net. Each lane clock gets a local tree inside its fence. ``txclk`` leaves from a leaf of the ``core_clk`` tree inside the transmit fence, so data and clock share the last stages of the tree.
 
 .. list-table:: Clock tree plan
    :header-rows: 1
