@@ -102,7 +102,7 @@ The run took 65 minutes and ended ``SIGNOFF FAIL``: 23 checks passed, and rtl, g
             error run: the current of txclk_delay cannot be counted, since their supply pins are on no supply net
     SIGNOFF FAIL dint (not signed off): 23 passed; failed: rtl, grid, ir, slack, clocks, electrical
 
-The verdict is FAIL rather than OPEN because the rows of ``signoff/pending`` had keys without the configuration's name, which the command takes as the project's own. They are now keyed ``dint:CHECK``, one for each failed check.
+The verdict is FAIL rather than OPEN because the rows of ``signoff/pending`` had keys without the configuration's name, which the command takes as the project's own. They are now keyed ``dint:CHECK``, one for each failed check. A second whole run on the same layout with those rows (commit e67408b, not recorded) printed grid, ir, slack, clocks, electrical and rtl as OPEN with the same figures, and every other check but drc as before. It was stopped during drc at the end of the session, so it gave no verdict.
 
 .. list-table:: Worst slack in ns, both modes
    :header-rows: 1

@@ -4,7 +4,7 @@ DINT is the DVB-RCS2 return-link burst deinterleaver and turbo codeword assemble
 
 ![Routed block, run route10](runs/route10/routing.png)
 
-The block is **not signed off**. Run route10 is the first routed layout: detailed routing ended with no violation, and the GDS passes DRC and LVS. Its whole sign-off run (`signoff run signoff/dint.toml`, both modes, ss, tt and ff) ended `SIGNOFF FAIL` with 23 checks passing and six failing: slack, electrical, clocks, grid, ir and rtl. Each failure now has a row in `signoff/pending`. The verdict was FAIL and not OPEN because those rows had keys the command did not count, which is corrected. The RTL was frozen at commit 612677c (`runs/freeze.rst`); one change followed, a shorter couple select in the window (commit 1cb7914, `runs/dr2.rst`).
+The block is **not signed off**. Run route10 is the first routed layout: detailed routing ended with no violation, and the GDS passes DRC and LVS. Its whole sign-off run (`signoff run signoff/dint.toml`, both modes, ss, tt and ff) ended `SIGNOFF FAIL` with 23 checks passing and six failing: slack, electrical, clocks, grid, ir and rtl. Each failure now has a row in `signoff/pending`. The verdict was FAIL and not OPEN because those rows had keys the command did not count. A second whole run with the rows rekeyed printed all six as OPEN with the same figures, but was stopped during drc and gave no verdict (`runs/route10.rst`). The RTL was frozen at commit 612677c (`runs/freeze.rst`); one change followed, a shorter couple select in the window (commit 1cb7914, `runs/dr2.rst`).
 
 The figures below come from run route10: RTL of commit 1cb7914, flow of commit 09b12b2, sign-off at commit 2f5a7ef (`runs/route10.rst`, `runs/signoff.csv`). The flow at the head of the repository has since changed in three places that route10 does not carry: synthesis keeps state encodings (`runs/syn11.rst`), the core_clk tree stands the wide clock gates on the trunk (`runs/cts11.rst`), and the txclk delay cell is connected to the supplies. Their placement passes the landing checks; they have not been routed.
 
