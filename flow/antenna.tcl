@@ -1,9 +1,84 @@
+# The flow's own repair is off (SKIP_INCREMENTAL_REPAIR). Its incremental routes cannot rip up the
+# nets in place, so in the window's full tiles they sent rerouted nets round the block at up to 4.5
+# times their bounding box (run place10 lost 1.75 ns so). Large changes are followed by a full route.
+
+# Incremental routes and the resizer's own reroutes run without the resistance-aware mode, which
+# stopped this OpenROAD with GRT-0183 (heap underflow in the 3D maze). Every global_route call
+# sets the mode, so a call without it that routes nothing turns it off.
+proc plain_incremental_mode {} {
+  global_route -start_incremental
+  global_route -end_incremental
+}
+
+proc route_in_full {step} {
+  detailed_placement
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_$step.rpt
+  plain_incremental_mode
+}
+
+# An incremental route that ends in congestion (GRT-0116) or stops in the 3D maze (GRT-0183)
+# leaves no usable routes, so the design is routed in full and the antenna jumpers are put in again.
+proc legalize_and_route {step} {
+  global_route -start_incremental
+  detailed_placement
+  if {![catch {global_route -end_incremental} message]} {
+    return
+  }
+  if {![regexp {GRT-0(116|183)} $message]} {
+    error $message
+  }
+  puts "dint incremental route after $step ended with $message, routing again in full"
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_$step.rpt
+  plain_incremental_mode
+  repair_antennas -iterations 2 -ratio_margin 30 -jumper_only
+}
+
+# The resizer can hit GRT-0183 in its own reroutes. The changes made up to then stand, and the
+# next full route replaces the routes.
+proc tolerate_maze_stop {command} {
+  if {[catch {uplevel 1 $command} message]} {
+    if {![regexp {GRT-0183} $message]} {
+      error $message
+    }
+    puts "dint $command stopped with $message"
+  }
+}
+
+proc report_stage_timing {step} {
+  estimate_parasitics -global_routing
+  puts "dint setup after $step"
+  report_wns
+  report_tns
+}
+
+plain_incremental_mode
+
+# Slew and capacitance first, with margin: run route10 left 3,036 pins over the 1 ns slew limit at ss,
+# the antenna diodes and routed wires coming after the last repair.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+estimate_parasitics -global_routing
+tolerate_maze_stop repair_design_helper
+route_in_full design
+report_stage_timing "repair_design"
+
+# Timing repair on clean routes, then a full route that takes its buffers and sizes.
+tolerate_maze_stop repair_timing_helper
+route_in_full timing
+report_stage_timing "repair_timing"
+
+# One antenna repair, after the last full route: a full route drops the jumpers of an earlier repair,
+# which left 1,970 violations and a second set of diodes (global-routing trial 4 on place10, runs/grt10.rst).
 # The margin keeps long nets into the macros under the ratio after detailed routing moves their wires.
-repair_antennas -iterations 5 -ratio_margin 30
 # The diodes land beside window cells inside their padding (DPL-0011 in run place9), so the cells
 # are legalized again and the nets of whatever moved are routed again.
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+repair_antennas -iterations 5 -ratio_margin 30
+legalize_and_route antenna
+report_stage_timing "antenna repair"
+
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+report_worst_slack -max
+report_worst_slack -min
