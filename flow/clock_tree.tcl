@@ -4,17 +4,19 @@ namespace eval dint {
 
   # Load budgets in pF for each level of drivers, held near 0.2 pF because a clkbuf_16 at ss
   # takes close to 0.2 ns more for each further 0.1 pF, slew included. Regions and group drivers
-  # beside a gate take more, so that the gate, a weak driver, sees fewer of them.
-  variable leaf_budget 0.15
+  # beside a gate take more, so that the gate, a weak driver, sees fewer of them. A leaf takes
+  # less, because its clkbuf_16 gives about 0.12 ns of slew at tt and 0.19 ns at ss near 0.1 pF,
+  # and register clock pins must stay within 0.15 ns at tt after routing.
+  variable leaf_budget 0.085
   variable group_budget 0.20
   variable gated_group_budget 0.30
   variable region_budget 0.20
-  variable gated_region_budget 0.28
+  variable gated_region_budget 0.35
   variable branch_budget 0.22
   variable root_budget 0.30
   variable gate_budget 0.06
 
-  # fewest sinks on a leaf
+  # fewest sinks on a leaf, where a neighbour has room for them
   variable leaf_minimum 6
 
   # share of the way from the exit to its loads at which a region driver stands, and from a gate
@@ -26,12 +28,15 @@ namespace eval dint {
   variable trunk_reach 250.0
   variable gate_pitch 12.0
 
-  # balancing: slew limits in ns at the sinks and inside the tree, sizes, tolerance and passes
-  variable slew_limit 0.45
+  # balancing: slew limits in ns at ss at the sinks and inside the tree, sizes, tolerance and passes
+  variable slew_limit 0.18
   variable inner_slew_limit 0.48
   variable clock_sizes {16 8 4 2 1}
   variable balance_tolerance 0.03
   variable balance_passes 5
+
+  # delay stages and their delay in ns at ss, each driving one clock buffer beside it
+  variable delay_cells {clkbuf_2 0.31 clkdlybuf4s18_2 0.45 clkdlybuf4s25_2 0.60 clkdlybuf4s50_2 1.00}
 
   proc clock_master {size} {
     return [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
@@ -169,8 +174,8 @@ namespace eval dint {
       [split_by_load [lrange $sorted $first end] $budget $place]]
   }
 
-  # A cluster of fewer than minimum items joins the nearest cluster that can take it within a
-  # quarter over budget, because a leaf with so light a load can hardly be slowed to match.
+  # A cluster of fewer than minimum items joins the nearest cluster that can take it within
+  # budget.
   proc merge_small {clusters minimum budget} {
     set kept {}
     set open {}
@@ -192,7 +197,7 @@ namespace eval dint {
       foreach entry [lsort -real -index 0 $ranked] {
         set index [lindex $entry 1]
         set joined [concat [lindex $kept $index] $small]
-        if {[cluster_load $joined [centroid $joined]] <= 1.25 * $budget} {
+        if {[cluster_load $joined [centroid $joined]] <= $budget} {
           lset kept $index $joined
           set merged 1
           break
@@ -339,7 +344,7 @@ namespace eval dint {
     array unset count
     array unset children
     array unset kind
-    foreach level {leaf group region branch root} {
+    foreach level {leaf group region branch root delay} {
       set count($level) -1
     }
     set block [ord::get_db_block]
@@ -361,9 +366,10 @@ namespace eval dint {
       }
     }
 
-    # sinks by gate and fence
+    # sinks by gate and fence, and macro clock pins
     set gates {}
     set sinks {}
+    set macro_pins {}
     foreach iterm [loads_of $source] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
@@ -376,7 +382,9 @@ namespace eval dint {
           }
           dict lappend sinks [list $inst [fence_of $loaded]] [sink_item $load]
         }
-      } elseif {[$master isSequential] || [$master isBlock]} {
+      } elseif {[$master isBlock]} {
+        lappend macro_pins [list [sink_item $iterm]]
+      } elseif {[$master isSequential]} {
         dict lappend sinks [list {} [fence_of $inst]] [sink_item $iterm]
       } else {
         # a forwarded clock, which must reach no register and share a fence with its flops
@@ -396,16 +404,24 @@ namespace eval dint {
       }
     }
 
-    # Leaves, one for a whole fence, so that a forwarded clock shares the last stage with its flops.
-    set leaves {}
+    # Leaves, one beside each macro clock pin, and one group driver inside each ungated fence, so
+    # that a forwarded clock shares every stage but the last with its flops. A macro pin on a leaf
+    # of flops saw more slew than the flops.
+    set leaves [dict create {} [drive_clusters leaf $macro_pins]]
+    set fenced {}
     dict for {key items} $sinks {
       lassign $key gate fence
-      if {$fence ne ""} {
-        set clusters [list $items]
-      } else {
-        set clusters [merge_small [split_by_load $items $leaf_budget] $leaf_minimum $leaf_budget]
+      if {$fence ne "" && $gate ne ""} {
+        dict lappend leaves $gate {*}[drive_clusters leaf [list $items] {} $fence]
+        continue
       }
-      dict lappend leaves $gate {*}[drive_clusters leaf $clusters {} $fence]
+      set clusters [merge_small [split_by_load $items $leaf_budget] $leaf_minimum $leaf_budget]
+      set drivers [drive_clusters leaf $clusters {} $fence]
+      if {$fence ne ""} {
+        lappend fenced {*}[drive_clusters group [list $drivers] {} $fence]
+      } else {
+        dict lappend leaves $gate {*}$drivers
+      }
     }
 
     # The tree leaves the corridor in the channel, level with the middle of the leaves.
@@ -427,7 +443,7 @@ namespace eval dint {
     # stage, and the others stand among their leaves with group drivers beside them. The moves
     # lengthen the enable nets, which repair_design buffers.
     set branch_loads {}
-    set ungated {}
+    set ungated $fenced
     set small {}
     set trunk_gates {}
     dict for {gate items} $leaves {
@@ -501,7 +517,7 @@ namespace eval dint {
     }
 
     puts [format "dint clock: %d sinks, %d leaves, %d groups, %d gates, %d regions, %d branches, %d roots" \
-      [llength [concat {*}[dict values $sinks]]] [expr {$count(leaf) + 1}] [expr {$count(group) + 1}] \
+      [expr {[llength [concat {*}[dict values $sinks]]] + [llength $macro_pins]}] [expr {$count(leaf) + 1}] [expr {$count(group) + 1}] \
       [llength $gates] [expr {$count(region) + 1}] [expr {$count(branch) + 1}] [expr {$count(root) + 1}]]
 
     detailed_placement
@@ -561,17 +577,91 @@ namespace eval dint {
     return $best
   }
 
+  # The longest delay stage that does not pass want, given the stage that stands there now, if
+  # any. What remains is left to the buffer sizes, which can only slow a subtree.
+  proc pick_stage {current want} {
+    variable delay_cells
+    variable balance_tolerance
+    set now [expr {$current eq "" ? 0.0 : [dict get $delay_cells $current]}]
+    set best [list $current 0.0]
+    if {abs($want) <= $balance_tolerance} {
+      return $best
+    }
+    dict for {name delay} $delay_cells {
+      set change [expr {$delay - $now}]
+      if {$change <= $want && ($change > [lindex $best 1] || [lindex $best 1] > $want)} {
+        set best [list $name $change]
+      }
+    }
+    return $best
+  }
+
+  proc cell_name {inst} {
+    return [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+  }
+
+  # a delay stage beside inst, between it and its driver
+  proc insert_stage {inst name} {
+    variable count
+    variable children
+    variable kind
+    variable parent
+    set block [ord::get_db_block]
+    set index [incr count(delay)]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$name] core_clk_delay_$index]
+    set fence [fence_of $inst]
+    if {$fence ne ""} {
+      $fence addInst $stage
+    }
+    $stage setLocation {*}[$inst getLocation]
+    $stage setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_delay_$index]
+    $net setSigType CLOCK
+    set input [$inst findITerm [expr {$kind($inst) eq "gate" ? "CLK" : "A"}]]
+    [$stage findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$stage findITerm X] connect $net
+    set above $parent($inst)
+    set children($above) [lmap child $children($above) {expr {$child eq $inst ? $stage : $child}}]
+    set children($stage) [list $inst]
+    set kind($stage) delay
+  }
+
+  # From the top down, a subtree early by more than the shortest delay stage gets one in front,
+  # and what remains is taken by the buffer sizes. A stage that stands already is exchanged for a
+  # longer or shorter one. Leaves in a fence are left as built, so that the forwarded clock keeps
+  # the timing of its flops.
   proc plan_below {inst target added} {
     variable children
     variable kind
+    variable parent
     variable latest
     variable balance_tolerance
     variable plan
+    if {$kind($inst) eq "leaf" && [fence_of $inst] ne ""} {
+      return
+    }
     set want [expr {$target - $latest($inst) - $added}]
-    if {$kind($inst) ne "gate" && abs($want) > $balance_tolerance} {
+    if {$kind($inst) eq "delay"} {
+      lassign [pick_stage [cell_name $inst] $want] name change
+      if {$name ne [cell_name $inst]} {
+        lappend plan size $inst [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
+      }
+    } elseif {$kind($inst) ne "root" && $kind($parent($inst)) ne "delay"} {
+      lassign [pick_stage {} $want] name change
+      if {$name ne ""} {
+        lappend plan insert $inst $name
+      }
+    } else {
+      set change 0.0
+    }
+    set want [expr {$want - $change}]
+    set added [expr {$added + $change}]
+    if {$kind($inst) ni {gate delay} && abs($want) > $balance_tolerance} {
       lassign [pick_size $inst $want] master change
       if {$master ne [$inst getMaster]} {
-        lappend plan $inst $master
+        lappend plan size $inst $master
         set added [expr {$added + $change}]
       }
     }
@@ -582,12 +672,13 @@ namespace eval dint {
     }
   }
 
-  # Early subtrees get smaller buffers, from the root down, so that one step high in the tree
-  # covers as many sinks as it can. The target is the latest leaf with every buffer at full size.
+  # The target is the latest leaf with every buffer at full size.
   proc balance {roots} {
     variable balance_passes
+    variable children
     variable latest
     variable kind
+    variable parent
     variable plan
     set_propagated_clock [get_clocks core_clk]
     for {set pass 0} {$pass < $balance_passes} {incr pass} {
@@ -600,15 +691,31 @@ namespace eval dint {
       set leaves [lmap {inst time} [array get latest] {expr {$kind($inst) eq "leaf" ? $time : [continue]}}]
       puts [format "dint clock: pass %d, leaf outputs from %.3f to %.3f ns" $pass \
         [tcl::mathfunc::min {*}$leaves] [tcl::mathfunc::max {*}$leaves]]
+      array unset parent
+      foreach {inst below} [array get children] {
+        foreach child $below {
+          set parent($child) $inst
+        }
+      }
       set plan {}
       foreach root $roots {
         plan_below $root $target 0.0
       }
-      foreach {inst master} $plan {
-        $inst swapMaster $master
+      set inserted 0
+      set resized 0
+      foreach {action inst cell} $plan {
+        if {$action eq "insert"} {
+          insert_stage $inst $cell
+          incr inserted
+        } else {
+          $inst swapMaster $cell
+          incr resized
+        }
       }
-      puts "dint clock: pass $pass resized [expr {[llength $plan] / 2}] buffers"
+      puts "dint clock: pass $pass inserted $inserted delay stages and resized $resized cells"
     }
+    detailed_placement
+    global_connect
     estimate_parasitics -placement
   }
 }
