@@ -99,10 +99,13 @@ route: private CORES = $(ROUTE_CORES)
 route: grt
 	$(ORFS) route
 
-# timing repair on the routed database where the extracted timing misses (flow/eco.tcl)
+# timing repair on the routed database, from the sign-off's own extraction of it (flow/eco.tcl)
 eco: route $(BUILD)/stamps/eco.done
 	@if [ ! -f $(RESULTS)/5_4_eco.odb ] || [ $(RESULTS)/5_3_fillcell.odb -nt $(RESULTS)/5_4_eco.odb ]; then \
-	  $(ORFS) ROUTE_THREADS=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  signoff run signoff/dint.toml --only parasitics -D routed=5_3_fillcell -j $(NUM_CORES) \
+	    --out $(BUILD)/eco_parasitics && \
+	  DINT_ECO_SPEF_DIR=$(CURDIR)/$(BUILD)/eco_parasitics/parasitics \
+	    $(ORFS) ROUTE_THREADS=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
 	fi
 

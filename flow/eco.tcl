@@ -1,12 +1,15 @@
 # ECO stage on the routed database (5_3_fillcell.odb, detailed routing and fill cells done).
-# Timing at both corners from parasitics extracted off the routed wires; where setup or hold is
-# missed, the resizer repairs it, the changed cells are legalized and only the nets whose pins
-# changed or moved are routed again. The result is 5_4_eco.odb, which the flow copies to
-# 5_route.odb ahead of the finishing stage. A setup miss deeper than ECO_LIMIT (ns, default 0.2)
-# is for placement to mend and is left alone; hold misses are repaired at any depth.
+# Timing at both corners from the sign-off's own extraction of the routed layout (one SPEF a corner,
+# DINT_ECO_SPEF_DIR); where slew, capacitance, setup or hold is missed, the resizer repairs it, the
+# changed cells are legalized and only the nets whose pins changed or moved are routed again. The
+# result is 5_4_eco.odb, which the flow copies to 5_route.odb ahead of the finishing stage.
+# A setup miss deeper than ECO_LIMIT (ns, default 5) is for placement to mend and is left alone.
+# Extraction is not run in this session: in run route10 it reordered the database's wires, and the
+# detailed router then stopped on 206 of them as non-orthogonal (DRT-1010).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(DINT_ROOT)/flow/padding.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 # The router's antenna diodes stand inside the window's padding, which served routing only, so it
 # is dropped here and conb_1's, a layout rule, stays.
 set_placement_padding -instances [get_cells u_asm/u_win/*] -left 0 -right 0
@@ -14,41 +17,70 @@ set_propagated_clock [all_clocks]
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
-set limit [expr {[info exists ::env(ECO_LIMIT)] ? $::env(ECO_LIMIT) : 0.2}]
+set limit [expr {[info exists ::env(ECO_LIMIT)] ? $::env(ECO_LIMIT) : 5}]
 
-proc dint_eco_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-}
-
-proc dint_eco_slacks {label} {
-  set figures {}
-  foreach name [sta::scenes] {
-    set scene [sta::find_scene $name]
-    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    puts [format "dint eco %s: corner %s worst setup %.3f ns, worst hold %.3f ns" $label $name $setup $hold]
-    lappend figures $setup $hold
+# The flow's corners and the sign-off's SPEF for each
+set spef_dir $::env(DINT_ECO_SPEF_DIR)
+foreach {corner spef} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
+  if {![file isfile $spef_dir/$spef]} {
+    error "dint eco: $spef_dir/$spef is missing, run the sign-off's parasitics check first"
   }
-  return $figures
+  read_spef -corner $corner $spef_dir/$spef
 }
 
-dint_eco_extract
-set before [dint_eco_slacks before]
-set worst_setup [tcl::mathfunc::min {*}[lmap {setup hold} $before {set setup}]]
-set worst_hold [tcl::mathfunc::min {*}[lmap {setup hold} $before {set hold}]]
+proc dint_eco_figures {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "dint eco %s: worst setup %.3f ns, worst hold %.3f ns, %d slew and %d capacitance misses" \
+    $label $setup $hold $slew $cap]
+  return [list $setup $hold $slew $cap]
+}
+
+lassign [dint_eco_figures before] worst_setup worst_hold slew_misses cap_misses
+set repair_electrical [expr {$slew_misses > 0 || $cap_misses > 0}]
+
+# Scan ports joined after placement can sit straight on a flop (scan_in[5] and scan_out[2] in
+# run route10), so each such port gets a buffer of its own.
+proc dint_is_buffer {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+set block [ord::get_db_block]
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    if {([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]) && ![dint_is_buffer [$iterm getInst]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    lappend bare_ports $bterm
+  }
+}
+puts "dint eco: [llength $bare_ports] ports without a buffer: [lmap bterm $bare_ports {$bterm getName}]"
+set repair_electrical [expr {$repair_electrical || [llength $bare_ports] > 0}]
 set repair_setup [expr {$worst_setup < 0 && $worst_setup >= -$limit}]
 set repair_hold [expr {$worst_hold < 0}]
 if {$worst_setup < -$limit} {
   puts [format "dint eco: setup miss %.3f ns is deeper than the ECO limit of %.2f ns and is left alone" $worst_setup $limit]
 }
-if {!$repair_setup && !$repair_hold} {
+if {!$repair_electrical && !$repair_setup && !$repair_hold} {
   puts "dint eco: nothing to repair, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
 
 # signature of every signal net (its instance pins) and place of every instance, before the edits
-set block [ord::get_db_block]
 proc dint_is_supply {net} {
   return [expr {[$net getSigType] in {POWER GROUND}}]
 }
@@ -68,6 +100,28 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+set port_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+foreach bterm $bare_ports {
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set net [$bterm getNet]
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  set buffer [odb::dbInst_create $block $port_master "${name}_port_buffer"]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+}
+if {$repair_electrical} {
+  repair_design
+}
 if {$repair_setup} {
   repair_timing -setup -setup_margin $setup_margin
 }
@@ -124,8 +178,12 @@ set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 
 set_thread_count $threads
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+
+# The diodes' nets go through global routing again, which marks the guides congested unless it
+# is told otherwise, and the detailed router then refuses them (DRT-0352 in run route10's ECO).
 if {[check_antennas]} {
-  repair_antennas -iterations 5 -ratio_margin 30
+  repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
@@ -134,6 +192,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-dint_eco_extract
-dint_eco_slacks after
+# Slack after the ECO is the sign-off's to measure, on parasitics extracted again.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

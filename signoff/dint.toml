@@ -3,9 +3,13 @@ include = "signoff/dint.limits.toml"
 patience = 3
 design = "design.json"
 
+# the ECO stage reads the parasitics of the routed database before it is finished (-D routed=5_3_fillcell)
+[vars]
+routed = "6_final"
+
 [files]
 synth = "build/flow/results/sky130hd/dint/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/dint/base/6_final.odb"
+odb = "build/flow/results/sky130hd/dint/base/$routed.odb"
 gds = "build/flow/results/sky130hd/dint/base/6_final.gds"
 
 [[macro]]

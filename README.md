@@ -6,7 +6,15 @@ DINT is the DVB-RCS2 return-link burst deinterleaver and turbo codeword assemble
 
 The block is **not signed off**. Run route10 is the first routed layout: detailed routing ended with no violation, and the GDS passes DRC and LVS. Its whole sign-off run (`signoff run signoff/dint.toml`, both modes, ss, tt and ff) ended `SIGNOFF FAIL` with 23 checks passing and six failing: slack, electrical, clocks, grid, ir and rtl. Each failure now has a row in `signoff/pending`. The verdict was FAIL and not OPEN because those rows had keys the command did not count. A second whole run with the rows rekeyed printed all six as OPEN with the same figures, but was stopped during drc and gave no verdict (`runs/route10.rst`). The RTL was frozen at commit 612677c (`runs/freeze.rst`); one change followed, a shorter couple select in the window (commit 1cb7914, `runs/dr2.rst`).
 
-The figures below come from run route10: RTL of commit 1cb7914, flow of commit 09b12b2, sign-off at commit 2f5a7ef (`runs/route10.rst`, `runs/signoff.csv`). The flow at the head of the repository has since changed in three places that route10 does not carry: synthesis keeps state encodings (`runs/syn11.rst`), the core_clk tree stands the wide clock gates on the trunk (`runs/cts11.rst`), and the txclk delay cell is connected to the supplies. Their placement passes the landing checks; they have not been routed.
+The figures below come from run route10: RTL of commit 1cb7914, flow of commit 09b12b2, sign-off at commit 2f5a7ef (`runs/route10.rst`, `runs/signoff.csv`). The flow at the head of the repository has since changed in ways that route10 does not carry:
+
+- synthesis keeps every register's state encoding (`runs/syn11.rst`),
+- the core_clk tree stands the wide clock gates on the trunk (`runs/cts11.rst`) and balances with delay stages under light leaves, for the clock-pin slew limit (`runs/cts12.rst`),
+- the txclk delay cell is connected to the supplies,
+- global routing follows repair_design and repair_timing each with a full route, and repairs antennas once at the end (`runs/grt10.rst`),
+- the ECO stage reads the sign-off's own parasitics and buffers scan ports that sit on logic (`runs/eco10.rst`).
+
+Run place11 carries the first four but the slew-limited tree, and has reached global routing: setup -1.80 ns, no overflow (`runs/place11.rst`). The tree of run cts12 has been built on place11's placement only. None of these has been routed to GDS or signed off.
 
 ## Targets and results
 
@@ -45,11 +53,11 @@ Closed: the specification and interface (`doc/`), the review table (`doc/design_
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup of the window's select-and-mark loop at ss (DR2), -3.385 ns. Weak buffers from placement drive routed wires of up to 0.43 pF, because nothing repairs slew and capacitance after antenna repair reroutes the window's nets at global routing. The same cause gives the electrical failures.
-- core_clk insertion, skew and clock pin slew. The couples' gated clocks arrive late through long group nets, which also causes the hold misses. The tree of `runs/cts11.rst` meets insertion and skew with placement parasitics; the 150 ps clock slew at tt needs smaller leaves still.
+- Setup of the window's select-and-mark loop at ss (DR2), -3.385 ns. Weak buffers from placement drive routed wires of up to 0.43 pF, because nothing repaired slew and capacitance after antenna repair rerouted the window's nets at global routing. The same cause gives the electrical failures. Global routing now repairs with full routes (`runs/grt10.rst`); place11 ends it at -1.80 ns, about 0.9 ns of which is lost when the antenna diodes are legalized among the window's cells.
+- core_clk insertion, skew and clock pin slew. The couples' gated clocks arrive late through long group nets, which also causes the hold misses. With placement parasitics the tree of `runs/cts12.rst` gives 3.098 ns insertion and 0.334 ns skew at ss and 0.117 ns clock-pin slew at tt, none of it yet routed.
 - grid and ir, from the txclk delay cell without supply nets, fixed in the flow but not yet routed.
-- The rtl check, which passes on the synthesis of `runs/syn11.rst`, not yet placed and routed.
-- The ECO stage (`flow/eco.tcl`), which stops in its detailed route with DRT-1010, and whose setup query gives a wrong figure, so route10 went to the finishing stages without its three hold buffers.
+- The rtl check, which passes on the synthesis of `runs/syn11.rst`, not yet routed.
+- The ECO stage (`flow/eco.tcl`). On route10 it now repairs from the sign-off's figures and routes its changes clean, but no round has reached the finishing stages (`runs/eco10.rst`).
 
 The placed cell count is well above the planned 38,000, because the waveform table holds per-entry start constants for the latency limit and the other units came out larger than their estimates. The count is reported as it is.
 
@@ -65,7 +73,7 @@ The project needs the `signoff` command, Verilator, Yosys with read_slang, OpenR
 | `make bench` | the twelve bench runs on the RTL through `signoff` |
 | `make -j12 model` | the window sweep at depths 8 to 32 and the storage model |
 | `make place` | ORFS synthesis, floorplan and placement into `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later flow stages, each from the database of the one before; `eco` repairs hold, and setup misses within 0.2 ns, on the routed database (`flow/eco.tcl`, which does not yet complete) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later flow stages, each from the database of the one before; `eco` runs `signoff run --only parasitics` on the routed database and repairs slew, capacitance, setup (misses within 5 ns) and hold from those parasitics (`flow/eco.tcl`, not yet run to the finishing stages) |
 | `make scan-shift`, `make four-state`, `make clock-reports` | the own checks on the final layout |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC for both modes and the clock reports into `build/handoff` |
 | `make signoff` | the whole flow to GDS, `signoff run`, the own checks on the final layout and the hand-off views |
