@@ -259,3 +259,69 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 638,379 with fill
      - 1,032,980
      - ``route10.rst``
+   * - syn11
+     - 063f259, RTL 1cb7914
+     - synthesis, rtl check alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,249
+     - n/a
+     - ``syn11.rst``
+   * - cts11
+     - 74e9af7, place10's placement
+     - clock tree stage
+     - +0.004 after the tree
+     - 0
+     - +0.05 (flow margin)
+     - not routed
+     - not run
+     - n/a
+     - n/a
+     - ``cts11.rst``
+   * - grt10
+     - place10 database, trials of 9589da3's repair order
+     - global routing, four trials
+     - -1.79 at best (-0.83 before antenna repair)
+     - -215.1
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - ``grt10.rst``
+   * - place11
+     - 9589da3
+     - global routing passed, detailed routing stopped after 2 iterations
+     - -1.80 at global routing (-0.92 before antenna repair)
+     - -207.5
+     - -0.11 at global routing
+     - 0
+     - 38,346 router markers after 2 iterations
+     - 66,315 placed
+     - n/a
+     - ``place11.rst``
+   * - cts12
+     - 5954594, place11's placement
+     - clock tree stage
+     - -0.012 after the tree
+     - -0.035
+     - +0.248
+     - not routed
+     - not run
+     - n/a
+     - n/a
+     - ``cts12.rst``
+   * - eco10
+     - 4fdf419, route10's routed database
+     - ECO repairs and detailed route clean, stopped at antenna repair
+     - -0.478 estimated after repair (-3.385 before)
+     - -43.4 estimated
+     - +0.051 estimated
+     - congested (incremental)
+     - 0 router markers before antenna repair
+     - n/a
+     - n/a
+     - ``eco10.rst``
