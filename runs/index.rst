@@ -325,3 +325,14 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - n/a
      - n/a
      - ``eco10.rst``
+   * - place12
+     - 5954594, cts12's tree
+     - global routing passed
+     - -1.80 at global routing (-0.61 before antenna repair)
+     - -246.4
+     - -0.00 at global routing
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - ``place12.rst``

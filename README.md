@@ -14,7 +14,7 @@ The figures below come from run route10: RTL of commit 1cb7914, flow of commit 0
 - global routing follows repair_design and repair_timing each with a full route, and repairs antennas once at the end (`runs/grt10.rst`),
 - the ECO stage reads the sign-off's own parasitics and buffers scan ports that sit on logic (`runs/eco10.rst`).
 
-Run place11 carries the first four but the slew-limited tree, and has reached global routing: setup -1.80 ns, no overflow (`runs/place11.rst`). The tree of run cts12 has been built on place11's placement only. None of these has been routed to GDS or signed off.
+Run place11 carries the first four but the slew-limited tree, and has reached global routing: setup -1.80 ns, no overflow (`runs/place11.rst`). Run place12 takes the slew-limited tree of run cts12 on place11's placement through global routing, to the same -1.80 ns (`runs/place12.rst`). None of these has been routed to GDS or signed off.
 
 ## Targets and results
 
