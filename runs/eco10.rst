@@ -38,7 +38,7 @@ Rounds
      - repairs and detailed route clean (below), then ``[ERROR DRT-0352] Input route guides are congested`` after antenna repair, no database written
    * - e
      - ``repair_antennas -allow_congestion``, and the routed database written before antenna repair (``5_4_eco_routed.odb``)
-     - running at the end of the session
+     - detailed route repeated round d's counts (45,618 after iteration 0, 517 after 9); still running when this record was written
 
 Round d in figures (the resizer's own estimates for changed nets, not extracted):
 
@@ -67,4 +67,4 @@ Round d in figures (the resizer's own estimates for changed nets, not extracted)
 Not checked
 -----------
 
-No round has reached the finishing stages, so no ECO result has been extracted or signed off. The setup figure of -0.478 ns is the resizer's estimate with placement-style parasitics on the changed nets, and the routed value will differ. Round e was started at 01:43 with the flow of this record's commit and had not ended when the record was written.
+No round has reached the finishing stages, so no ECO result has been extracted or signed off. The setup figure of -0.478 ns is the resizer's estimate with placement-style parasitics on the changed nets, and the routed value will differ. Round e ran with the flow of commit 4fdf419 and had not ended when this record was written.

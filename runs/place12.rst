@@ -40,3 +40,15 @@ Not run
 -------
 
 Detailed routing, clock reports and sign-off. The database (``5_1_grt.odb``) stands in the build folder.
+
+Antenna repair study
+--------------------
+
+A study repeated place11's global-routing stage up to the full route after repair_timing (``h-ant/pre_antenna.odb``, -0.41 / -14.43 ns; the rerun was not identical to place11's -0.92 / -84.73 ns) and started antenna repair trials from it. No trial reached its timing report before the session's stop, so the cause of the loss is not established. What was measured:
+
+- check_antennas without margin on that database found 1,750 nets (2,399 pins). 91 of them end on a macro pin, 559 have a pin in ``u_asm/u_win``, and the median net is about 518 um long. The long nets of the window's worst path (``net27874``, 1,311 um routed against 580 um of half-perimeter) are among them.
+- With ``-ratio_margin 10`` the repair found 2,009 violations (2,851 at 30), and used 1,103 jumpers and 5,982 diodes, with 5 violations left after the last pass. The incremental route after it then ended congested (GRT-0116) and needed a full route, which did not finish.
+- ``-jumper_only`` alone left 1,678 of 2,851 violations after three passes, so the diodes do most of the repair.
+- Legalizing place11's diodes moved cells 33.8 um in all (at most 5.4 um), and a diode adds about 1 fF, so the loss must come from many diodes on a net or from rerouting.
+
+A margin of 10 is the next change to try, with its timing and its result after detailed routing measured.
