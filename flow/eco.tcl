@@ -39,6 +39,26 @@ proc dint_eco_figures {label} {
 }
 
 lassign [dint_eco_figures before] worst_setup worst_hold slew_misses cap_misses
+
+# global_connect skips dont_touch cells, which left route10's transmit delay cell txclk_delay with
+# no supply nets (the power grid check and the IR drop analysis then stop), so any cell whose
+# supply pins have no net is released, connected and held again.
+set block [ord::get_db_block]
+set unsupplied {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unsupplied [$inst getName]
+      break
+    }
+  }
+}
+puts "dint eco: [llength $unsupplied] cells without supply nets: $unsupplied"
+if {[llength $unsupplied] > 0} {
+  unset_dont_touch [get_cells $unsupplied]
+  global_connect
+  set_dont_touch [get_cells $unsupplied]
+}
 set repair_electrical [expr {$slew_misses > 0 || $cap_misses > 0}]
 
 # Scan ports joined after placement can sit straight on a flop (scan_in[5] and scan_out[2] in
@@ -47,7 +67,6 @@ proc dint_is_buffer {inst} {
   set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
   return [expr {$cell ne "" && [get_property $cell is_buffer]}]
 }
-set block [ord::get_db_block]
 set bare_ports {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -74,7 +93,7 @@ set repair_hold [expr {$worst_hold < 0}]
 if {$worst_setup < -$limit} {
   puts [format "dint eco: setup miss %.3f ns is deeper than the ECO limit of %.2f ns and is left alone" $worst_setup $limit]
 }
-if {!$repair_electrical && !$repair_setup && !$repair_hold} {
+if {!$repair_electrical && !$repair_setup && !$repair_hold && [llength $unsupplied] == 0} {
   puts "dint eco: nothing to repair, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
