@@ -39,27 +39,35 @@ proc dint_eco_figures {label} {
 }
 
 lassign [dint_eco_figures before] worst_setup worst_hold slew_misses cap_misses
+set repair_electrical [expr {$slew_misses > 0 || $cap_misses > 0}]
 
+# The flow connects supplies of cells added after the floorplan only in its finishing stage, and
 # global_connect skips dont_touch cells, which left route10's transmit delay cell txclk_delay with
-# no supply nets (the power grid check and the IR drop analysis then stop), so any cell whose
-# supply pins have no net is released, connected and held again.
-set block [ord::get_db_block]
-set unsupplied {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend unsupplied [$inst getName]
-      break
+# no supply nets (the power grid check and the IR drop analysis then stopped). After a
+# global_connect, any cell still without a supply net is released, connected and held again.
+proc dint_unsupplied {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend names [$inst getName]
+        break
+      }
     }
   }
+  return $names
 }
-puts "dint eco: [llength $unsupplied] cells without supply nets: $unsupplied"
+set block [ord::get_db_block]
+global_connect
+set unsupplied [dint_unsupplied $block]
+puts "dint eco: [llength $unsupplied] cells without supply nets after global_connect: $unsupplied"
 if {[llength $unsupplied] > 0} {
   unset_dont_touch [get_cells $unsupplied]
   global_connect
   set_dont_touch [get_cells $unsupplied]
+  set left [dint_unsupplied $block]
+  puts "dint eco: [llength $left] cells still without supply nets: $left"
 }
-set repair_electrical [expr {$slew_misses > 0 || $cap_misses > 0}]
 
 # Scan ports joined after placement can sit straight on a flop (scan_in[5] and scan_out[2] in
 # run route10), so each such port gets a buffer of its own.
