@@ -52,3 +52,35 @@ A study repeated place11's global-routing stage up to the full route after repai
 - Legalizing place11's diodes moved cells 33.8 um in all (at most 5.4 um), and a diode adds about 1 fF, so the loss must come from many diodes on a net or from rerouting.
 
 A margin of 10 is the next change to try, with its timing and its result after detailed routing measured.
+
+Antenna trials, second session
+------------------------------
+
+Two trials then ran from the same database to their timing reports, one thread each (``h-ant/trial_base30.log``, ``trial_m10.log``). Each repairs, legalizes the diodes and routes again with ``legalize_and_route`` of ``flow/antenna.tcl`` (the incremental route ended congested, GRT-0116, in both, so both routed in full):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``-ratio_margin 30`` (the flow's setting)
+     - ``-ratio_margin 10``
+   * - diodes added
+     - 10,432
+     - 5,982
+   * - setup WNS / TNS after the diodes, before legalization
+     - -0.39 / -7.11 ns
+     - not reported
+   * - cells moved by legalization (in the window)
+     - 1,869 (826)
+     - 1,266 (644)
+   * - setup WNS / TNS after the full route
+     - -1.22 / -129.48 ns
+     - -0.71 / -51.47 ns
+   * - hold WNS
+     - +0.03 ns
+     - +0.04 ns
+   * - nets still over the ratio after the full route
+     - 409 (14 on macro pins, 211 in the window)
+     - 484 (19 on macro pins, 242 in the window)
+
+Both start from -0.41 / -14.43 ns. The diodes themselves cost nothing measurable (-0.39 ns before legalization); the loss comes with legalization and the route after it, and grows with the number of diodes: the margin of 10 keeps 0.51 ns of the 0.81 ns that the flow's setting loses. A second full route of the margin-30 result gave the same -1.22 ns, so the routing order is not the cause. After either full route, 409 to 484 nets break the ratio again, because the routes changed under the diodes; in the flow those are left to the detailed router's own antenna repair. The margin of 10 has not yet been run in the flow or through detailed routing.
