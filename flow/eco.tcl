@@ -127,20 +127,25 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# The port keeps its net, whose name the netlist gives the port; the cells move to a new net
+# behind the buffer. Run eco10 round f renamed the port's net instead, and the written netlist then
+# left the net undriven and gave the port two drivers (sign-off structure check).
 set port_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 foreach bterm $bare_ports {
   set name [string map {[ _ ] {}} [$bterm getName]]
   set net [$bterm getNet]
-  set port_net [odb::dbNet_create $block "${name}_port"]
+  set core_net [odb::dbNet_create $block "${name}_core"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $core_net
+  }
   set buffer [odb::dbInst_create $block $port_master "${name}_port_buffer"]
-  $bterm disconnect
-  $bterm connect $port_net
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
+    [$buffer findITerm X] connect $core_net
+  } else {
+    [$buffer findITerm A] connect $core_net
+    [$buffer findITerm X] connect $net
   }
   set pin_box [$bterm getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
