@@ -336,3 +336,25 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - n/a
      - n/a
      - ``place12.rst``
+   * - eco10 f
+     - 6d54009, route10's routed database
+     - ECO routed, finished, sign-off checks on layout and timing
+     - -35.874 (sign-off)
+     - -5,805
+     - met (sign-off)
+     - congested (incremental)
+     - 0 router markers; 94 antenna nets
+     - n/a
+     - n/a
+     - ``eco10.rst``
+   * - route12
+     - 5954594, place12
+     - routed, GDS, whole sign-off run
+     - -3.082 (sign-off)
+     - -408.8
+     - -0.010 at ff, met at ss
+     - 0
+     - see record
+     - 66,315 placed
+     - n/a
+     - ``route12.rst``

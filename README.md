@@ -2,62 +2,58 @@
 
 DINT is the DVB-RCS2 return-link burst deinterleaver and turbo codeword assembler of a satellite hub demodulator. It takes bursts of 6-bit soft symbols from two source-synchronous lanes, stores each burst striped over eight SRAM macros, and reads it back in turbo codeword order as duobinary couples on a forwarded-clock transmit port. It is one flat block in SystemVerilog on sky130 HD with a 75 MHz core clock, nine SRAM macros, APB4 control, full scan and clock gating.
 
-![Routed block, run route10](runs/route10/routing.png)
+![Routed block, run route12](runs/route12/routing.png)
 
-The block is **not signed off**. Run route10 is the first routed layout: detailed routing ended with no violation, and the GDS passes DRC and LVS. Its whole sign-off run (`signoff run signoff/dint.toml`, both modes, ss, tt and ff) ended `SIGNOFF FAIL` with 23 checks passing and six failing: slack, electrical, clocks, grid, ir and rtl. Each failure now has a row in `signoff/pending`. The verdict was FAIL and not OPEN because those rows had keys the command did not count. A second whole run with the rows rekeyed printed all six as OPEN with the same figures, but was stopped during drc and gave no verdict (`runs/route10.rst`). The RTL was frozen at commit 612677c (`runs/freeze.rst`); one change followed, a shorter couple select in the window (commit 1cb7914, `runs/dr2.rst`).
+The block is **not signed off**. Two layouts have been routed clean to GDS and taken through a whole sign-off run (`signoff run signoff/dint.toml`, both modes, ss, tt and ff):
 
-The figures below come from run route10: RTL of commit 1cb7914, flow of commit 09b12b2, sign-off at commit 2f5a7ef (`runs/route10.rst`, `runs/signoff.csv`). The flow at the head of the repository has since changed in ways that route10 does not carry:
+- Run route12 (`runs/route12.rst`) is the newest: synthesis with every register's encoding kept (`runs/syn11.rst`), the slew-limited core_clk tree (`runs/cts12.rst`) and global routing with full routes after each repair (`runs/grt10.rst`). RTL of commit 1cb7914, flow of commit 5954594, sign-off with the configuration and constraints of the repository's head. The figures below come from it unless another run is named.
+- Run route10 (`runs/route10.rst`) is the first: the same RTL through the flow of commit 09b12b2. Its whole run ended `SIGNOFF FAIL` with six checks failing (slack, electrical, clocks, grid, ir, rtl).
 
-- synthesis keeps every register's state encoding (`runs/syn11.rst`),
-- the core_clk tree stands the wide clock gates on the trunk (`runs/cts11.rst`) and balances with delay stages under light leaves, for the clock-pin slew limit (`runs/cts12.rst`),
-- the txclk delay cell is connected to the supplies,
-- global routing follows repair_design and repair_timing each with a full route, and repairs antennas once at the end (`runs/grt10.rst`),
-- the ECO stage reads the sign-off's own parasitics and buffers scan ports that sit on logic (`runs/eco10.rst`).
+On route12, the clocks, grid, ir and rtl checks pass; they failed only on their route10 rows in `signoff/pending`, which are now removed. Its verdict was `SIGNOFF FAIL`: 22 checks passed, slack and electrical are open with their rows, and routing failed with an error because the kernel stopped its process for memory while a second sign-off run shared the machine; run again alone on the same layout, the routing check passed (`runs/route12.rst`). Its figures are in `runs/signoff.csv`. No ECO stage ran on route12. The ECO stage ran once to the finishing stages, on route10 (round f, `runs/eco10.rst`): it met hold everywhere, but its rerouted nets went round the window and setup fell to -35.9 ns, so it is open.
 
-Run place11 carries the first four but the slew-limited tree, and has reached global routing: setup -1.80 ns, no overflow (`runs/place11.rst`). Run place12 takes the slew-limited tree of run cts12 on place11's placement through global routing, to the same -1.80 ns (`runs/place12.rst`). None of these has been routed to GDS or signed off.
+The RTL was frozen at commit 612677c (`runs/freeze.rst`); one change followed, a shorter couple select in the window (commit 1cb7914, `runs/dr2.rst`). The flow at the head of the repository differs from route12's only in the ECO stage (`flow/eco.tcl`, commits after 4fdf419), which has not run on route12.
 
 ## Targets and results
 
-| Target | Limit | Result | Run |
+| Target | Limit | Run route12 | Run route10 |
 | --- | --- | --- | --- |
-| Throughput, lowest over bursts | at least 600 couples per 1000 cycles | 800 (workload), 625 (window, worst legal entry at WIN_DEPTH 8) | route10 sign-off, bench `window` |
-| Peak throughput | 1000 | 1000 | route10 sign-off |
-| Latency, FIFO to first couple | at most 14 core cycles | 12 | route10 sign-off |
-| Window model, every legal entry | at least 0.6 couples per cycle | 0.683 at WIN_DEPTH 16, 0.618 at 8 | `runs/model.rst` |
-| Cells | about 38,000 (ceiling 76,000 placed) | 59,186 synthesized; 66,566 placed; in the final layout, 15,518 antenna diodes and 15,248 repair buffers come on top | `runs/place10.rst`, `runs/route10.rst` |
-| Utilization, outline | 45% at 1.6:1 | 46.6% placed, core 3,428.4 x 2,140.6 um, die 3,452.9 x 2,167.1 um | `runs/place10.rst`, `runs/freeze.rst` |
-| Setup, func | WNS at least 0 | **-3.385 ns at ss** (210 endpoints, TNS -475.8 ns), +3.447 at tt, +3.467 at ff | route10 sign-off |
-| Setup, shift | WNS at least 0 | +14.583 at ss, +16.365 at tt, +17.072 at ff | route10 sign-off |
-| Hold, func and shift | at least 0 | **-0.324 ns at ss, -0.213 at tt, -0.144 at ff** (7 to 10 endpoints, total -1.085, -0.958, -0.600 ns) | route10 sign-off |
-| core_clk insertion and skew | 3.5 ns at ss, 0.6 ns | **4.423 and 1.906 ns at ss**, skew **0.806 ns at ff** (extracted) | `runs/route10/clocks_*.txt` |
-| Lane data-minus-clock spread | 1.5 ns | 0.045 and 0.043 ns at ss, 0.019 and 0.017 ns at ff | `runs/route10/clocks_*.txt` |
-| Lane clock insertion | 2.0 ns | 1.076 and 1.046 ns at ss, 0.434 and 0.416 ns at ff | `runs/route10/clocks_*.txt` |
-| Transmit clock-to-pin spread | 1.0 ns at both corners | 0.368 ns at ss, 0.137 ns at ff | `runs/route10/clocks_*.txt` |
-| Clock pin slew (sign-off) | 150 ps at tt | **353.65 ps**, 13,217 of 14,245 pins over | route10 sign-off |
-| Slew and capacitance (sign-off) | 1 ns, Liberty limits | **3,036 pins over the slew limit at ss**, 23 over capacitance, 2 scan ports unbuffered | route10 sign-off |
-| Global routing overflow | none | 0 | `runs/place10.rst` |
-| Detailed routing | no violation | 0 after 22 iterations and three antenna rounds | route10 sign-off (routing, antenna pass) |
-| DRC, LVS | clean | DRC: 236 KLayout rules, no marker. LVS: 638,379 instances, no open or short | route10 sign-off |
-| Static IR drop | 3% per rail | **not run by the sign-off** (a cell off the supplies); the flow's own analysis gave 0.34 mV on VDD and 0.33 mV on VSS (0.02%) | `runs/route10.rst` |
-| Power on the workload | reported | 130.4 mW, func at tt, SRAMs from their Liberty only | route10 sign-off |
-| Gate simulation, equivalence, crossings, structure | pass | pass (24 of 24, 6 of 6, 11 of 11, 7 of 7) | route10 sign-off |
-| rtl check | pass | **fail**, 3,185 of 14,181 registers (recoded state machine); passes on the syn11 netlist | route10 sign-off, `runs/syn11.rst` |
-| Scan shift, every chain | pass | pass on the final netlist, all eight chains | `runs/route10.rst` |
-| Four-state after reset | no unknown control output | pass on the final netlist | `runs/route10.rst` |
-| Coverage | 90% of lines and branches | 99.8% of lines (1,288 of 1,290), 99.4% of branches (509 of 512) | route10 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | route10 sign-off |
+| Throughput, lowest over bursts | at least 600 couples per 1000 cycles | 800 (workload); 625 in the window's worst legal entry at WIN_DEPTH 8 (bench `window`) | 800 |
+| Peak throughput | 1000 | 1000 | 1000 |
+| Latency, FIFO to first couple | at most 14 core cycles | 12 | 12 |
+| Window model, every legal entry | at least 0.6 couples per cycle | 0.618 at WIN_DEPTH 8, 0.683 at 16 (`runs/model.rst`) | same model |
+| Cells | about 38,000 (ceiling 76,000 placed) | 59,249 synthesized, 66,315 placed (`runs/place11.rst`) | 59,186 synthesized, 66,566 placed |
+| Utilization, outline | 45% at 1.6:1 | 46.6% placed, 49% after routing as the flow reports it; core 3,428.4 x 2,140.6 um, die 3,452.9 x 2,167.1 um (`runs/freeze.rst`) | 46.6% placed, same outline |
+| Setup, func | WNS at least 0 | **-3.082 ns at ss** (208 endpoints, TNS -408.8 ns), +2.802 at tt, +3.474 at ff | **-3.385 ns at ss** (210 endpoints, TNS -475.8 ns) |
+| Setup, shift | WNS at least 0 | +12.738 at ss, +15.335 at tt, +16.435 at ff | met at every corner |
+| Hold, func and shift | at least 0 | **-0.010 ns at ff** (2 endpoints, total -0.011 ns), +0.116 at ss, +0.016 at tt | **-0.324 ns at ss, -0.213 at tt, -0.144 at ff** |
+| core_clk insertion, skew (own report, extracted) | 3.5 ns at ss; 0.6 ns | 3.371 ns at ss; skew **0.767 ns at ss**, 0.349 ns at ff | **4.423 ns**; **1.906 ns at ss**, **0.806 ns at ff** |
+| Lane data-minus-clock spread | 1.5 ns | 0.032 and 0.062 ns at ss, 0.012 and 0.026 ns at ff | 0.045 and 0.043 ns at ss |
+| Lane clock insertion | 2.0 ns | 1.088 and 1.061 ns at ss, 0.443 and 0.421 ns at ff | 1.076 and 1.046 ns at ss |
+| Transmit clock-to-pin spread | 1.0 ns at both corners | 0.505 ns at ss, 0.374 ns at ff | 0.368 ns at ss, 0.137 ns at ff |
+| Clock pin slew (sign-off clocks check) | 150 ps at tt | pass | **353.65 ps**, 13,217 of 14,245 pins over |
+| Slew and capacitance (sign-off) | 1 ns, Liberty limits | **1,216 pins over the slew limit at ss** (193 at tt, 37 at ff), 18 over capacitance | **3,036 pins over at ss**, 23 over capacitance |
+| Global routing overflow | none | 0 (`runs/place12.rst`) | 0 |
+| Detailed routing, antenna | no violation | 0 after 22 iterations and five antenna rounds; antenna check passes | 0; antenna check passes |
+| DRC, LVS | clean | DRC: 236 KLayout rules, no marker; the GDS holds every shape of the database. LVS: pass (11 of 11) | DRC: 236 KLayout rules, no marker. LVS: no open or short |
+| Static IR drop | 3% per rail | 0.91 mV on VDD and 0.88 mV on VSS (0.05%), fed from the met5 pins | **not run** (a cell off the supplies) |
+| Power on the workload | reported | 135.8 mW, func at tt, SRAMs from their Liberty only | 130.4 mW, func at tt |
+| Gate simulation, equivalence, crossings, structure | pass | pass (24 of 24, 6 of 6, 11 of 11, 7 of 7) | pass |
+| rtl check | pass | pass (21 of 43,402 compare points by 20,000 random cycles) | **fail**, recoded state machine |
+| Scan shift, every chain | pass | pass on the final netlist, all eight chains | pass |
+| Four-state after reset | no unknown control output | pass on the final netlist | pass |
+| Coverage | 90% of lines and branches | 99.8% of lines (1,288 of 1,290), 99.4% of branches (509 of 512) | 99.8% of lines, 99.4% of branches |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model with its sweep of all 165,529 legal waveform entries, the full RTL, the twelve-run self-checking testbench, constraints for the functional and scan shift modes, and the flow from RTL to GDS with the floorplan, macro placement, pins, fences, power grid, scan flops, eight stitched chains, the designed core_clk tree, the balanced transmit clock and antenna repair. Route10 routes clean and passes DRC, LVS, routing, antenna, crossings, equivalence, gate simulation, structure and the bench goals. The scan shift and four-state simulations pass on its final netlist, and the hand-off views are written from it (`make handoff`).
+Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model with its sweep of all 165,529 legal waveform entries, the full RTL, the twelve-run self-checking testbench, constraints for the functional and scan shift modes, and the flow from RTL to GDS with the floorplan, macro placement, pins, fences, power grid, scan flops, eight stitched chains, the designed core_clk tree, the balanced transmit clock and antenna repair. Route12 routes clean and passes DRC, LVS, routing, antenna, crossings, equivalence, rtl, gate simulation, structure, grid, ir, clocks and the bench goals; the scan shift and four-state simulations pass on its final netlist.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup of the window's select-and-mark loop at ss (DR2), -3.385 ns. Weak buffers from placement drive routed wires of up to 0.43 pF, because nothing repaired slew and capacitance after antenna repair rerouted the window's nets at global routing. The same cause gives the electrical failures. Global routing now repairs with full routes (`runs/grt10.rst`); place11 ends it at -1.80 ns, about 0.9 ns of which is lost when the antenna diodes are legalized among the window's cells.
-- core_clk insertion, skew and clock pin slew. The couples' gated clocks arrive late through long group nets, which also causes the hold misses. With placement parasitics the tree of `runs/cts12.rst` gives 3.098 ns insertion and 0.334 ns skew at ss and 0.117 ns clock-pin slew at tt, none of it yet routed.
-- grid and ir, from the txclk delay cell without supply nets, fixed in the flow but not yet routed.
-- The rtl check, which passes on the synthesis of `runs/syn11.rst`, not yet routed.
-- The ECO stage (`flow/eco.tcl`). On route10 it now repairs from the sign-off's figures and routes its changes clean, but no round has reached the finishing stages (`runs/eco10.rst`).
+- Setup of the window's select-and-mark loop at ss (DR2), -3.082 ns on route12, and the slew and capacitance misses on the same nets. Nothing repairs slew or capacitance after the antenna repair at global routing rerouted the window's nets; setup was -0.61 ns before that repair and -1.80 ns after it (`runs/place12.rst`). Antenna trials there show the loss grows with the number of diodes: a ratio margin of 10 in place of 30 loses 0.30 ns where 30 loses 0.81 ns. It has not yet been run in the flow.
+- core_clk skew at ss, 0.767 ns against 0.6 ns, between the window's couple flops and u_store0's read-data flops.
+- Two hold endpoints at ff, -0.010 ns, and the two scan ports without a buffer (`scan_in[5]`, `scan_out[2]`), which the ECO stage is meant to mend.
+- The ECO stage (`flow/eco.tcl`). Round f on route10 met hold, but routed its 4,390 changed nets with an incremental global route that ended congested, and they went round the window (`runs/eco10.rst`).
 
 The placed cell count is well above the planned 38,000, because the waveform table holds per-entry start constants for the latency limit and the other units came out larger than their estimates. The count is reported as it is.
 
@@ -73,7 +69,7 @@ The project needs the `signoff` command, Verilator, Yosys with read_slang, OpenR
 | `make bench` | the twelve bench runs on the RTL through `signoff` |
 | `make -j12 model` | the window sweep at depths 8 to 32 and the storage model |
 | `make place` | ORFS synthesis, floorplan and placement into `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later flow stages, each from the database of the one before; `eco` runs `signoff run --only parasitics` on the routed database and repairs slew, capacitance, setup (misses within 5 ns) and hold from those parasitics (`flow/eco.tcl`, not yet run to the finishing stages) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later flow stages, each from the database of the one before; `eco` runs `signoff run --only parasitics` on the routed database and repairs slew, capacitance, setup (misses within 5 ns) and hold from those parasitics (`flow/eco.tcl`; run to the finishing stages once, on route10, `runs/eco10.rst`) |
 | `make scan-shift`, `make four-state`, `make clock-reports` | the own checks on the final layout |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC for both modes and the clock reports into `build/handoff` |
 | `make signoff` | the whole flow to GDS, `signoff run`, the own checks on the final layout and the hand-off views |
