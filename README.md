@@ -9,7 +9,7 @@ The block is **not signed off**. Two layouts have been routed clean to GDS and t
 - Run route12 (`runs/route12.rst`) is the newest: synthesis with every register's encoding kept (`runs/syn11.rst`), the slew-limited core_clk tree (`runs/cts12.rst`) and global routing with full routes after each repair (`runs/grt10.rst`). RTL of commit 1cb7914, flow of commit 5954594, sign-off with the configuration and constraints of the repository's head. The figures below come from it unless another run is named.
 - Run route10 (`runs/route10.rst`) is the first: the same RTL through the flow of commit 09b12b2. Its whole run ended `SIGNOFF FAIL` with six checks failing (slack, electrical, clocks, grid, ir, rtl).
 
-On route12, the clocks, grid, ir and rtl checks pass; they failed only on their route10 rows in `signoff/pending`, which are now removed. Its verdict was `SIGNOFF FAIL`: 22 checks passed, slack and electrical are open with their rows, and routing failed with an error because the kernel stopped its process for memory while a second sign-off run shared the machine; run again alone on the same layout, the routing check passed (`runs/route12.rst`). Its figures are in `runs/signoff.csv`. No ECO stage ran on route12. The ECO stage ran once to the finishing stages, on route10 (round f, `runs/eco10.rst`): it met hold everywhere, but its rerouted nets went round the window and setup fell to -35.9 ns, so it is open.
+Route12's whole run ended `SIGNOFF FAIL`: 22 checks passed and slack and electrical are open with their rows. The clocks, grid, ir and rtl checks found nothing wrong in the layout and failed only because their route10 rows in `signoff/pending` had nothing left to cover; those rows are now removed. The routing check ended with an error because the kernel stopped its process for memory while a second sign-off run shared the machine; run again alone on the same layout, the routing check passed (`runs/route12.rst`). Its figures are in `runs/signoff.csv`. No ECO stage ran on route12. The ECO stage ran once to the finishing stages, on route10 (round f, `runs/eco10.rst`): it met hold everywhere, but its rerouted nets went round the window and setup fell to -35.9 ns, so it is open.
 
 The RTL was frozen at commit 612677c (`runs/freeze.rst`); one change followed, a shorter couple select in the window (commit 1cb7914, `runs/dr2.rst`). The flow at the head of the repository differs from route12's only in the ECO stage (`flow/eco.tcl`, commits after 4fdf419), which has not run on route12.
 
