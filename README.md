@@ -55,6 +55,15 @@ Open, each with its figure in `signoff/pending`:
 - Two hold endpoints at ff, -0.010 ns, and the two scan ports without a buffer (`scan_in[5]`, `scan_out[2]`), which the ECO stage is meant to mend.
 - The ECO stage (`flow/eco.tcl`). Round f on route10 met hold, but routed its 4,390 changed nets with an incremental global route that ended congested, and they went round the window (`runs/eco10.rst`).
 
+The rows of `signoff/pending` at this commit, verbatim:
+
+| Key | Row |
+| --- | --- |
+| `dint:slack` | run route12: setup at ss in func -3.082 ns, 208 of 31,400 endpoints, TNS -408.8 ns, all in the window's select-and-mark loop (DR2), met at tt and ff and in shift; hold -0.010 ns at ff in func and shift, 2 endpoints (scan data from u_wft/g_entry[1] into g_entry[5]), met at ss and tt (runs/route12.rst) |
+| `dint:electrical` | run route12: 1,216 pins over the 1 ns slew limit at ss (193 at tt, 37 at ff), worst u_asm/u_win/g_couple[0].onehot_q[2]$_DFF_P_/D at 3.87 ns, and 18 outputs over their capacitance limit at ss, worst u_asm/u_win/place30477/X at 731 fF, all window nets that nothing repaired after antenna repair at global routing; at ff the macro outputs u_store7 dout1[3] and u_store5 dout1[0] drive 33.0 and 29.7 fF against 27.6 fF; and scan_in[5] and scan_out[2] meet logic with no buffer between, which the ECO stage adds and which has not run on route12 (runs/route12.rst) |
+| `clock_reports` | run route12 with extracted parasitics: core_clk skew 0.767 ns at ss against 0.6 ns, between the window's couple flops (3.371 ns) and u_store0's read-data flops (2.603 ns); insertion 3.371 ns at ss and skew 0.349 ns at ff are met, and lanes and transmit pass (runs/route12/clocks_ss.txt, clocks_ff.txt) |
+| `eco` | the ECO stage's round f on route10 repaired hold at every corner, but the 4,390 nets it routed again went round the window's full tiles (104 nets over 0.6 pF), and sign-off then measured setup -35.874 ns at ss; its antenna repair was stopped for time, leaving 94 nets over the ratio, and its port buffer left scan_in[5]'s net undriven, fixed in the stage since and not yet run (runs/eco10.rst) |
+
 The placed cell count is well above the planned 38,000, because the waveform table holds per-entry start constants for the latency limit and the other units came out larger than their estimates. The count is reported as it is.
 
 The soft channel blockages in `flow/macros.tcl` hold nothing, since the placers of this OpenROAD ignore soft blockages (`runs/grt6.rst`); the channels stayed empty in every placement.
