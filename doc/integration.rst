@@ -1,7 +1,201 @@
 DINT integration
 ================
 
-The ``dint`` block is placed once on the chip, between the burst demodulator array on its west side and the turbo decoder cluster on its east side. It is delivered as a hard block with its own clock trees and power grid. The ports and registers are stated in the DINT interface, and the design is described in the DINT specification.
+The ``dint`` block is placed once on the chip, between the burst demodulator array on its west side and the turbo decoder cluster on its east side. It is delivered as a hard block with its own clock trees, scan chains and power grid. Its ports and registers are stated in the DINT interface, and its design in the DINT specification.
+
+The block is not signed off. The figures below are those of run route12, the newest routed layout and its whole sign-off run (run record of route12), unless another source is named. Route12 misses setup at ss, ``core_clk`` skew at ss, hold at two endpoints at ff, slew and capacitance on the window's nets and two port buffers, as listed under Status, so each of its figures will be replaced by the figure of the release run. Figures marked as estimates rest on the SRAM macros' timing view, which exists for the typical corner only and is used at every corner.
+
+Outline
+-------
+
+The outline is a rectangle with its origin at the lower-left corner of the die. The flow sizes the core for 45% utilization at an aspect of 1.6:1 with a margin of 12 µm to the die edge, and rounds it to whole rows and sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - (0, 0) to (3,454.415, 2,168.010) µm
+   * - Die area
+     - 7,489,206 µm², within the specification's goal of 7,500,000 µm²
+   * - Core
+     - (12.420, 13.600) to (3,442.180, 2,154.240) µm, 3,429.76 × 2,140.64 µm
+   * - Rows
+     - site ``unithd``, 0.46 × 2.72 µm
+   * - Standard-cell area
+     - 1,068,480 µm²
+
+The nine SRAM macros are placed as below. The north row is mirrored about the x axis, so that the read ports of both rows face the channel between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Lower-left corner (µm)
+     - Orientation
+   * - ``u_store0/g_2kbyte.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - (270.94, 1,695.66)
+     - MX
+   * - ``u_store1/g_2kbyte.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - (1,014.30, 1,695.66)
+     - MX
+   * - ``u_store2/g_2kbyte.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - (1,757.20, 1,695.66)
+     - MX
+   * - ``u_store3/g_2kbyte.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - (2,500.56, 1,695.66)
+     - MX
+   * - ``u_store4/g_2kbyte.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - (201.02, 54.40)
+     - R0
+   * - ``u_store5/g_2kbyte.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - (944.38, 54.40)
+     - R0
+   * - ``u_store6/g_2kbyte.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - (1,827.12, 54.40)
+     - R0
+   * - ``u_store7/g_2kbyte.u_macro``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - (2,570.48, 54.40)
+     - R0
+   * - ``u_desc/g_1kbyte.u_macro``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - (372.60, 880.74)
+     - R0
+
+Pins
+----
+
+Every signal pin lies on the die edge. The pins are placed by ``flow/floorplan.tcl`` in the order below, west and east pins from north to south and south pins from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Layer
+     - Pin shape (µm)
+     - Pitch (µm)
+     - Pin centres (µm)
+     - Ports in order
+   * - West
+     - met3
+     - 1.0 × 0.6
+     - 2.72
+     - y = 1,116.90 to 1,095.14 (lane 0), 1,072.70 to 1,050.94 (lane 1)
+     - ``rxN_llr[5:3]``, ``rxN_valid``, ``rxclkN``, ``rxN_sob``, ``rxN_llr[2:0]`` for lane 0, then the same for lane 1
+   * - East
+     - met3
+     - 1.0 × 0.6
+     - 2.72
+     - y = 1,141.38 to 1,027.14, and 1,017.62 for ``credit_rtn``
+     - ``tx_tag[2:0]``, ``tx_valid``, ``tx_sob``, ``tx_eob``, ``tx_data[35:21]``, ``txclk``, ``tx_data[20:0]``, ``credit_rtn``
+   * - South
+     - met2
+     - 0.28 × 1.0
+     - 1.38
+     - x = 1,653.47 to 1,801.13
+     - ``scan_out[7:0]``, ``scan_in[7:0]``, ``scan_en``, ``test_mode``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``rst_n``, ``core_clk``, ``irq``, ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pstrb[3:0]``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+
+The west and east pin groups sit about the core's mid-height (y = 1,083.92 µm), and ``txclk`` lies among the transmit data at y = 1,084.26 µm. The south pins are centred on the middle of the 200 µm corridor between ``u_store5`` and ``u_store6``, with ``core_clk`` at x = 1,726.61 µm. The side pitch is four met3 tracks and the south pitch three met2 tracks.
+
+Layers
+------
+
+Signals are routed on met1 to met4. Clock nets are kept on met3 and met4 except at their pins. met5 carries only the power straps and the supply pins. The routing tracks are those of the PDK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Track pitch (µm)
+     - Use in the block
+   * - met1
+     - 0.34
+     - signals, standard-cell rails
+   * - met2
+     - 0.46
+     - signals, south pins
+   * - met3
+     - 0.68
+     - signals and clocks, west and east pins
+   * - met4
+     - 0.92
+     - signals and clocks, vertical power straps
+   * - met5
+     - 3.40
+     - horizontal power straps, supply pins
+
+The block uses met1 to met5 across its whole core, so chip wiring must go round it.
+
+Power
+-----
+
+The supply pins are the block's met5 straps. ``VDD`` has 78 pin shapes and ``VSS`` 79, each a horizontal strip 1.6 µm wide from x = 12.42 to 3,442.18 µm. The ``VSS`` strips are centred at y = 27.2 µm and every 27.2 µm up to 2,148.8 µm, and the ``VDD`` strips at y = 40.8 µm and every 27.2 µm up to 2,135.2 µm. The chip grid connects to them from above. The grid inside the block is built by ``flow/pdn.tcl`` as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (µm)
+     - Pitch per net (µm)
+   * - met1
+     - rails along every cell row
+     - 0.48
+     - 2.72 (row height)
+   * - met4
+     - vertical straps over the standard-cell area, stopped at the macros
+     - 1.6
+     - 27.14
+   * - met5
+     - horizontal straps over the whole core, which are the supply pins
+     - 1.6
+     - 27.2
+
+The met5 straps land on the met4 rings (``vccd1``, ``vssd1``) of every SRAM macro. Vias join met1 to met4 and met4 to met5.
+
+Route12's sign-off run measured 135.8 mW on the testbench's workload in the functional mode at tt, with 6 mW added for each SRAM macro as the specification assumes. The static drop at that power, fed over the met5 pins, is 0.911 mV on ``VDD`` and 0.882 mV on ``VSS`` (0.05% of the supply), against the specification's limit of 3% per rail. Both figures are estimates, because the macro power is an assumption and the macros have a typical view only. The limit applies to the block alone. The drop of the chip grid up to the block's pins adds to it, so the chip budget must leave room for both.
+
+Keep-outs
+---------
+
+The keep-outs inside the block come from the floorplan scripts. The block sets no keep-out outside its own outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Extent
+     - Set by
+   * - Cell rows around every macro
+     - 10 µm on each side
+     - ``flow/tapcell.tcl``
+   * - Power grid halo around every macro
+     - 2 µm on each side
+     - ``flow/pdn.tcl``
+   * - Soft placement blockages in the 60 µm gaps between neighbouring macros of a row
+     - five gaps, the height of the row
+     - ``flow/macros.tcl``
+   * - Fence ``lane0_capture``, lane 0 capture flops and input buffers
+     - (12.42, 1,085.28) to (52.44, 1,126.08) µm
+     - ``flow/fences.tcl``
+   * - Fence ``lane1_capture``, lane 1 capture flops and input buffers
+     - (12.42, 1,041.76) to (52.44, 1,082.56) µm
+     - ``flow/fences.tcl``
+   * - Fence ``transmit_out``, the 42 output flops, the 43 output buffers of ``tx_*`` and ``txclk``, and four ``core_clk`` tree buffers
+     - (3,402.16, 1,017.28) to (3,442.18, 1,150.56) µm
+     - ``flow/fences.tcl``
+
+The placers of this OpenROAD ignore soft blockages, and the gaps stayed empty in every placement (run record of grt6).
 
 Clocks
 ------
@@ -11,116 +205,242 @@ Clocks
 
    * - Clock
      - Source
-     - Frequency
+     - Period
      - Relation
    * - ``core_clk``
      - chip clock generator
-     - 75 MHz
+     - 13.333 ns
      - main clock
    * - ``rxclk0``, ``rxclk1``
      - forwarded by the demodulator with each lane
-     - 50 MHz
+     - 20 ns
      - asynchronous to the core and to each other
    * - ``pclk``
      - control bus
-     - 25 MHz
+     - 40 ns
      - asynchronous
    * - ``txclk``
      - output, ``core_clk`` inverted inside the block
-     - 75 MHz
+     - 13.333 ns
      - generated, forwarded to the decoder
 
-In scan shift every input clock runs at 25 MHz. The neighboring blocks balance their trees to the block's ``core_clk`` insertion delay, which the hand-off reports give.
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The constraints derate cells and wires by 5% for on-chip variation, and the macros by 10%.
+
+Core clock insertion
+^^^^^^^^^^^^^^^^^^^^
+
+The neighbouring blocks balance their trees to the ``core_clk`` insertion below, measured by ``scripts/clock_report.tcl`` from the ``core_clk`` pin to every flop and macro clock pin of the final layout, with extracted parasitics and the derates of the constraints. The tree reaches 13,858 flops and 18 macro clock pins. The figures are estimates, because they include the macro clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - ff
+     - Limit
+   * - Insertion, latest arrival
+     - 3.371 ns
+     - 1.423 ns
+     - 3.5 ns at ss
+   * - Earliest of the late arrivals
+     - 2.603 ns
+     - 1.073 ns
+     -
+   * - Skew
+     - **0.767 ns**
+     - 0.349 ns
+     - 0.6 ns
+
+At ss the latest pin is ``u_asm/u_win/g_couple[6].onehot_q[33]`` and the earliest is a read-data flop of ``u_store0``. Route12 misses the skew limit at ss, so the neighbours must not take these figures as final.
 
 Transmit clock
 ^^^^^^^^^^^^^^
 
-The 42 transmit outputs are launched on the rising edge of ``core_clk`` from flops fenced beside the east pins. ``txclk`` is taken from a leaf of the same tree inside that fence and inverted, so it rises in the middle of each couple. The decoder samples ``tx_*`` on the rising edge of ``txclk``.
+The 42 transmit outputs are launched on the rising edge of ``core_clk`` from flops in the fence ``transmit_out``. ``txclk`` is taken from a leaf buffer inside that fence, which also clocks transmit flops, and inverted by ``u_tx/u_txclk_inv`` (``sky130_fd_sc_hd__clkinv_4``) just west of the fence, so it rises in the middle of each couple. In route12 a delay cell (``txclk_delay``, ``sky130_fd_sc_hd__clkdlybuf4s50_1``) and the port buffer follow the inverter, because ``flow/transmit.tcl`` sizes that path until the rising ``txclk`` lands among the data at the pins. The decoder samples ``tx_*`` on the rising edge of ``txclk``.
 
-At 50% duty cycle and with no spread, the data is stable for 6.667 ns on either side of that edge at the pins, and the decoder needs 4.5 ns of setup and 4.5 ns of hold. The 2.167 ns left on each side must cover the clock-to-pin spread across the outputs and ``txclk`` (at most 1.0 ns, the specification's limit) and any duty-cycle error of ``core_clk``, which moves the ``txclk`` edge one for one. The chip route from the block's pins to the decoder must keep ``txclk`` matched to ``tx_*``, because the budget is stated at the block's pins.
+.. list-table::
+   :header-rows: 1
 
-Credit return
-^^^^^^^^^^^^^
+   * - Figure
+     - ss
+     - ff
+     - Limit
+   * - ``txclk`` rising at the pin, latest arrival after the falling edge of ``core_clk`` at its pin
+     - 4.908 ns
+     - 2.170 ns
+     -
+   * - Clock-to-pin spread across ``tx_*`` and ``txclk``
+     - 0.505 ns
+     - 0.374 ns
+     - 1.0 ns
 
-``credit_rtn`` is asynchronous and is synchronized inside the block, so it needs no timing relation to ``txclk`` beyond the rate of change that the DINT interface gives under Credit.
+The data is stable for half a period (6.667 ns) on each side of the ``txclk`` edge when ``core_clk`` has a 50% duty cycle and the pins have no spread. The decoder needs 4.5 ns of setup and 4.5 ns of hold, which leaves 2.167 ns on each side. Route12's spread uses 0.505 ns of that at ss and 0.374 ns at ff. The rest must cover the duty-cycle error of ``core_clk``, which moves the ``txclk`` edge one for one, and any mismatch of the chip's route from the block's pins to the decoder, because the budget is stated at the block's pins.
 
-Port timing
------------
+``credit_rtn`` is asynchronous and passes a two-flop synchronizer on ``core_clk``, so it has no timing relation to ``txclk``. The decoder changes it at most once in four ``txclk`` cycles.
+
+Lane interface
+--------------
+
+Each lane's data is valid at the pins from 4.0 ns before to 4.0 ns after the rising edge of its ``rxclkN``. The eight capture flops of each lane and their input buffers stand in the lane's fence beside the west pins, and each lane clock has its own tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane 0, ss
+     - Lane 1, ss
+     - Lane 0, ff
+     - Lane 1, ff
+     - Limit
+   * - Capture clock insertion
+     - 1.088 ns
+     - 1.061 ns
+     - 0.443 ns
+     - 0.421 ns
+     - 2.0 ns
+   * - Data-minus-clock arrival at the capture flops, late
+     - −0.727 to −0.695 ns
+     - −0.712 to −0.650 ns
+     - −0.315 to −0.303 ns
+     - −0.295 to −0.269 ns
+     -
+   * - Data-minus-clock spread
+     - 0.032 ns
+     - 0.062 ns
+     - 0.012 ns
+     - 0.026 ns
+     - 1.5 ns
+
+The data path from a lane pin to its capture flop is shorter than the clock path by the amounts in the second row. At ss the capture flops therefore see the data valid from about 4.7 ns before to 3.3 ns after their clock edge.
+
+Control and test ports
+----------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget at the block's pins
+     - Timing at the block's pins
      - Reference
-   * - ``rx0_*``, ``rx1_*``
-     - data valid from 4.0 ns before to 4.0 ns after the rising edge
-     - ``rxclk0``, ``rxclk1``
-   * - ``tx_*``
-     - 4.5 ns setup and 4.5 ns hold at the decoder around the rising edge
-     - ``txclk``
-   * - ``apb_*``
-     - input delay and output delay of 16 ns
+   * - ``apb_*`` inputs
+     - input delay at most 16 ns and at least 0 ns
      - ``pclk``
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - output delay at most 16 ns and at least 0 ns, launched from flops
+     - ``pclk``
+   * - ``irq``
+     - output delay at most half a period (6.667 ns), launched from a flop
+     - ``core_clk``
    * - ``credit_rtn``
-     - asynchronous, at most one change in four ``txclk`` cycles
+     - asynchronous, two-flop synchronizer
      - none
    * - ``rst_n``, ``presetn``
-     - asynchronous assertion, minimum low times in the DINT interface, Resets
+     - asynchronous assertion, release through two-flop synchronizers
      - none
    * - ``scan_en``, ``test_mode``
-     - held low in functional mode
+     - static in each mode
      - none
+   * - ``scan_in[k]``, ``scan_out[k]`` in functional mode
+     - 40% of the chain's clock period on each side
+     - clock of chain k
 
-Every port is driven and loaded as by a ``sky130_fd_sc_hd__buf_4`` with 10 fF. The lane capture flops lie beside the west pins, so the demodulator's forwarded clock and data must arrive at the pins within the window above. The constraints of both modes are in ``constraints/dint_func.sdc`` and ``constraints/dint_shift.sdc``.
+The APB and ``irq`` delays refer to the register nearest the mean clock arrival of their clock. Every port is driven and loaded as by a ``sky130_fd_sc_hd__buf_4`` with 10 fF. The constraints of both modes are in ``constraints/dint_func.sdc`` and ``constraints/dint_shift.sdc``, and the specification's port budgets in ``signoff/dint.limits.toml``. Route12's sign-off slack check failed only on the internal paths listed under Status, and its port items passed at every corner.
 
-Bring-up
---------
+Resets and bring-up
+-------------------
 
-Software must bring the block up in this order after power-on or after any reset of ``rst_n``.
+``rst_n`` resets the core and both lane domains, and ``presetn`` the APB side alone. What each clears and what the ports do meanwhile is stated in the DINT interface, Resets.
 
-#. Hold ``rst_n`` low for at least 200 ns with ``pclk`` and ``core_clk`` running, and ``presetn`` low for at least 4 ``pclk`` cycles. ``test_mode`` and ``scan_en`` are low.
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Length
+   * - ``rst_n`` low, with ``pclk`` and ``core_clk`` running
+     - at least 200 ns
+   * - ``presetn`` low
+     - at least 4 ``pclk`` cycles
+   * - Wait from the rise of ``rst_n`` to the first APB access
+     - at least 8 ``pclk`` cycles
+   * - ``rxN_valid`` low after ``rst_n`` rises, before the lane's first tag beat
+     - at least 8 ``rxclkN`` cycles
+   * - ``credit_rtn`` steady around the ``CREDIT`` write with ``START`` set
+     - from the start of the APB access until it completes
+
+The block is brought up in this order after power-on and after any reset of ``rst_n``.
+
+#. Hold ``rst_n`` and ``presetn`` low for their minimum times, with ``test_mode`` and ``scan_en`` low.
 #. Start the first APB access at least 8 ``pclk`` cycles after ``rst_n`` rises. ``STATUS.READY`` then reads 1.
 #. Write each waveform entry that is used, by writing ``STAGE0`` to ``STAGE3`` and then the entry number to ``COMMIT``. A commit that ends with ``apb_pslverr`` has changed nothing.
-#. Empty or reset the decoder, and write ``CREDIT`` with ``START`` set and the decoder's free space in couples.
+#. Empty or reset the decoder, and write ``CREDIT`` with ``START`` set and the decoder's free space in couples, while the decoder holds ``credit_rtn`` steady.
 #. Write ``TIMEOUT`` and ``IRQ_ENABLE`` as needed, and set ``CTRL.ENABLE``.
 
-The lane senders must give at least eight ``rxclkN`` cycles with ``rxN_valid`` low after ``rst_n`` rises before their first tag beat. A reset of ``rst_n`` alone clears the waveform table and takes the link down, so steps 2 to 5 are repeated after it. A reset of ``presetn`` alone leaves the core and its traffic untouched and needs no set-up again.
+The lane senders give their eight idle ``rxclkN`` cycles after ``rst_n`` rises and then start with a tag beat. A reset of ``rst_n`` alone clears the waveform table and takes the link down, so steps 2 to 5 are repeated after it. A reset of ``presetn`` alone leaves the core and its traffic untouched and needs no set-up again.
 
 An entry with bursts in flight cannot be committed. To change it in service, software clears ``CTRL.ENABLE`` or stops the carriers that use the entry, and repeats the commit until it passes.
 
 Scan
 ----
 
-The block has eight scan chains, cut by clock domain. ``scan_in[k]`` and ``scan_out[k]`` carry chain k.
+Every flop is a scan flop, and the eight chains are cut by clock domain. ``scan_in[k]`` and ``scan_out[k]`` carry chain k. The lengths below are those of route12's layout, and ``flow/stitch.tcl`` writes the shift order of every chain to ``dint_scan_chains.txt`` in the flow's results.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Shift clock
+     - Flops
    * - 0
      - ``rxclk0``
+     - 143
    * - 1
      - ``rxclk1``
+     - 143
    * - 2
      - ``pclk``
-   * - 3 to 7
+     - 92
+   * - 3
      - ``core_clk``
+     - 2,772
+   * - 4
+     - ``core_clk``
+     - 2,771
+   * - 5
+     - ``core_clk``
+     - 2,772
+   * - 6
+     - ``core_clk``
+     - 2,771
+   * - 7
+     - ``core_clk``
+     - 2,772
 
-During shift ``scan_en`` and ``test_mode`` are high, and every input clock runs at 25 MHz. ``scan_en`` opens every clock gate. ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``presetn`` reach the flops directly and must be held high while shifting. After scan the block must be reset as in Bring-up before functional use. The chain lengths come from the scan insertion run.
+Every chain shifts on the rising edge of its clock with no inversion. In the shift mode the ports are set as follows.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's supply pins are on met5, and the chip grid connects to them there. Inside the block, signals use met1 to met4, and power uses met4 and met5. The LEF gives the pins and obstructions.
+   * - Port
+     - Setting
+   * - ``scan_en``
+     - high, which also opens every clock gate
+   * - ``test_mode``
+     - high, which bypasses the reset synchronizers
+   * - ``rst_n``, ``presetn``
+     - held high, because they reach the flops directly
+   * - ``core_clk``, ``rxclk0``, ``rxclk1``, ``pclk``
+     - 40 ns each
+   * - ``scan_in``, ``scan_out``
+     - 16 ns (40% of the shift period) on each side for the tester
+   * - ``rx0_*``, ``rx1_*``, ``tx_*``, ``apb_*``
+     - 16 ns on each side for the tester
 
-Each of the nine SRAM macros is assumed to draw 6 mW. The block holds its own static drop to 3% per rail. That is this level's share of the drop, and the chip grid's drop up to the block's pins adds to it, so the chip budget must leave room for both. The block's power and drop come from the sign-off run on the workload's activity, and they are estimates because the macros have a typical view only.
+The block is reset as in Resets and bring-up before functional use after scan. In route12 ``scan_in[5]`` and ``scan_out[2]`` reach logic with no port buffer between, which the ECO stage is to add.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below to ``build/handoff/`` from the final layout of the flow. The clock reports are copied from ``build/clocks/``, so ``make clock-reports`` must be run first. No view is edited by hand, and the views are preliminary until the block signs off.
+``make handoff`` writes the views below to ``build/handoff/`` from the final layout of the flow. It copies the clock reports from ``build/clocks/``, so ``make clock-reports`` runs first. No view is edited by hand, and the views stay preliminary until the block signs off.
 
 .. list-table::
    :header-rows: 1
@@ -129,48 +449,50 @@ Hand-off views
      - File in ``build/handoff/``
    * - Layout
      - ``dint.gds``
-   * - Abstract
+   * - Abstract, written by ``write_abstract_lef -bloat_occupied_layers``
      - ``dint.lef``
    * - Timing model at ss 100 C 1.60 V, tt 25 C 1.80 V and ff −40 C 1.95 V
      - ``dint_ss.lib``, ``dint_tt.lib``, ``dint_ff.lib``
-   * - Netlist, with scan, without the cells that have no signal pins
+   * - Netlist with scan, without the cells that have no signal pins
      - ``dint.v``
    * - Parasitics
      - ``dint.spef``
    * - Constraints, functional and scan shift
      - ``dint_func.sdc``, ``dint_shift.sdc``
-   * - Clock insertion and skew of ``core_clk``, each lane and the transmit outputs, at ss and ff
+   * - Insertion and skew of ``core_clk``, each lane and the transmit outputs, at ss and ff
      - ``reports/clocks_ss.txt``, ``reports/clocks_ff.txt``
 
-The SPEF is the flow's one extraction, made with the platform's single rule set, and it serves every corner. There is no separate SPEF for minimum and maximum RC.
+The SPEF is the flow's one extraction, made with the platform's single rule set, and it serves every corner. The constraints are the block's SDC for each mode, written flat by ``write_sdc`` on the final layout.
 
-The constraints are the block's SDC for each mode, written flat by ``write_sdc`` on the final layout. Their port delays refer to the register nearest the mean clock arrival at ss and ff, which each file names as a reference pin.
+Each timing model is written in a session of its own at one corner, from the functional constraints without their driving cells. The models leave out the OCV derates of the constraints, because ``write_timing_model`` sets them aside, so chip timing must derate the block's instance itself. ``txclk`` and the ``tx_*`` outputs are timed from ``core_clk`` in the models, because Liberty cannot describe a clock generated on an output port. The arcs through the SRAM macros in every model are estimates.
 
-Each timing model is written in a session of its own at one corner, from the functional constraints without their driving cells. The OCV derates of the constraints are not in the models, because ``write_timing_model`` sets them aside, so chip timing must derate the block's instance itself. ``txclk`` and the ``tx_*`` outputs are timed from ``core_clk`` in the models, because Liberty cannot describe a clock generated on an output port. The SRAM macros have a typical view only, so the arcs through them are estimates in the ss and ff models.
+Status
+------
 
-The figures that integration needs are filled in from the runs below. No figure is given here before its run.
+Route12 was routed clean and taken through a whole sign-off run (``signoff run signoff/dint.toml``), which ended ``SIGNOFF FAIL``. The misses that remain in the layout are these.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Check
+     - Route12
      - Limit
-     - Run that gives it
-   * - ``core_clk`` insertion at ss, to every flop and macro
-     - at most 3.5 ns
-     - clock report of the final layout
-   * - ``core_clk`` skew
-     - at most 0.6 ns
-     - clock report of the final layout
-   * - lane clock insertion
-     - at most 2.0 ns
-     - clock report of the final layout
-   * - data-minus-clock arrival across a lane's capture flops
-     - within 1.5 ns
-     - clock report of the final layout
-   * - clock-to-pin spread across ``tx_*`` and ``txclk``, at both corners
-     - at most 1.0 ns
-     - clock report of the final layout
-   * - power and static drop per rail
-     - drop at most 3%
-     - sign-off run on the workload's activity
+   * - Setup, functional mode at ss
+     - −3.082 ns at 208 endpoints, all in the window's select-and-mark loop
+     - 0 ns
+   * - Hold, functional and shift modes at ff
+     - −0.010 ns at 2 endpoints, scan data inside ``u_wft``
+     - 0 ns
+   * - ``core_clk`` skew at ss
+     - 0.767 ns
+     - 0.6 ns
+   * - Slew and capacitance
+     - 1,216 pins over the slew limit at ss (193 at tt, 37 at ff) and 18 outputs over their capacitance limit at ss, all on the window's nets, and two SRAM read-data outputs over their capacitance limit at ff
+     - 1 ns, Liberty limits
+   * - Port buffers
+     - none on ``scan_in[5]`` and ``scan_out[2]``
+     - one on every port
+
+The run's grid, IR, rtl and clocks checks found nothing wrong in the layout and failed only on outdated rows of ``signoff/pending``, which have since been removed. Its routing check was stopped for memory while a second sign-off run shared the machine, and passed when run again alone on the same layout. The own clock reports, the scan shift simulation through all eight chains and the four-state simulation after reset were run on route12's final layout. The clock report fails on the skew at ss and passes at ff, and both simulations pass.
+
+No ECO stage ran on route12. The run records hold no run of ``make handoff`` on route12 and no check of the hand-off views (the LEF, the timing models and the SDC files against the layout, or the block in a chip). The release run has not been made.

@@ -6,7 +6,7 @@ This document states what is seen at the ports and registers of the ``dint`` blo
 Ports
 -----
 
-All inputs are sampled on the rising edge of the clock in the last column. Outputs change only on the rising edge of that clock.
+Every synchronous input is sampled on the rising edge of the clock in the last column, and every synchronous output changes only on the rising edge of that clock. ``credit_rtn``, ``rst_n`` and ``presetn`` are asynchronous.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +14,7 @@ All inputs are sampled on the rising edge of the clock in the last column. Outpu
    * - Port
      - Direction
      - Width
-     - Edge
+     - Side
      - Clock
    * - ``rxclk0``, ``rxclk1``
      - in
@@ -122,7 +122,7 @@ All inputs are sampled on the rising edge of the clock in the last column. Outpu
      - south
      - scan shift clock of each chain
 
-In functional mode ``scan_en`` and ``test_mode`` are held low, and ``scan_out`` carries the last flop of each scan chain, which has no functional meaning.
+In functional mode ``scan_en`` and ``test_mode`` are held low. ``scan_out`` then has no functional meaning. The chains are stitched in the layout, so ``scan_out`` carries the last flop of each chain in the netlist and is tied low in the RTL.
 
 Lane receive
 ------------
@@ -143,30 +143,34 @@ A burst is a tag beat followed by exactly L LLR beats, where L is the channel LL
      - burst opened
      - none
    * - Tag beat while ``CTRL.ENABLE`` is clear
-     - burst refused, its beats discarded
+     - burst refused, beats discarded up to the next tag beat
      - ``DISABLED``
    * - Tag beat for an entry whose valid bit is clear
-     - burst refused, its beats discarded
+     - burst refused, beats discarded up to the next tag beat
      - ``BAD_TAG``
    * - Tag beat while a burst is open on the lane
      - open burst dropped, new burst handled as above
      - ``TRUNCATED``
-   * - LLR beat with no open or refused burst on the lane
+   * - LLR beat with no open, refused or dropped burst on the lane
      - beat discarded
      - ``EXTRA`` (counts beats)
-   * - No LLR for ``TIMEOUT`` core cycles while a burst is open
+   * - The lane holds no beat for ``TIMEOUT`` consecutive core cycles while a burst is open
      - open burst dropped, later beats discarded up to the next tag beat
      - ``TIMEOUT``
-   * - A page is needed and none is free
+   * - A word of the burst needs a page and none is free
      - burst dropped, later beats discarded up to the next tag beat
      - ``OVERFLOW``
-   * - L-th LLR received
+   * - L-th LLR received and the last word written
      - burst complete and queued for assembly
      - ``COMPLETE``
 
-Where both ``DISABLED`` and ``BAD_TAG`` apply to one tag beat, only ``DISABLED`` is counted. A tag beat that truncates an open burst is then handled as a tag beat on an idle lane, so it can count a second event.
+Where both ``DISABLED`` and ``BAD_TAG`` apply to one tag beat, only ``DISABLED`` is counted. A tag beat that truncates an open burst is then handled as a tag beat on an idle lane, so it can count a second event. A tag beat that arrives after a refused or dropped burst opens a new burst without a ``TRUNCATED`` count.
 
-A dropped burst releases its pages and is never emitted, in whole or in part. A burst that is complete is always emitted. Clearing ``CTRL.ENABLE`` refuses new bursts at their tag beat, and bursts already open complete normally.
+The idle count of ``TIMEOUT`` covers the core cycles in which the lane's receive FIFO is empty. It restarts at the look-up of the tag beat and at every LLR that the block takes. A beat that waits in the FIFO holds the count. ``TIMEOUT`` is compared for equality with this count, so software must not change it while a burst is open.
+
+When the page is needed for the burst's last word, every LLR of the burst has already been taken. The burst is dropped with ``OVERFLOW``, and LLR beats after it count as ``EXTRA``. The pages that count as free are those free at the start of the core cycle in which the word is written, so a page returned in that cycle does not prevent the drop.
+
+A dropped burst releases its pages and is never emitted, in whole or in part. A burst that is complete is always emitted. Clearing ``CTRL.ENABLE`` refuses new bursts at their tag beat, and bursts already open complete normally. A tag beat that reaches the core during a write of ``CTRL.ENABLE`` is handled with either the old or the new value.
 
 The sender must follow three rules.
 
@@ -177,11 +181,13 @@ The sender must follow three rules.
 Storage
 -------
 
-The store holds 64 pages of 64 words. A word holds five LLRs in bits 29 to 0, with LLR k of the word in bits 6k+5 to 6k, and bits 31 and 30 are zero. Word w of a burst holds LLRs 5w to 5w+4, and the last word of a burst is zero-filled. A burst of L LLRs uses ceil(L/5) words and ceil(L/320) pages. A page is taken from the free pages when the burst writes the first word of that page, and the lowest free page is taken.
+The store holds 64 pages of 64 words. A word holds five LLRs in bits 29 to 0, with LLR k of the word in bits 6k+5 to 6k, and bits 31 and 30 are zero. Word w of a burst holds LLRs 5w to 5w+4, and the last word of a burst is zero-filled. A burst of L LLRs uses ceil(L/5) words and ceil(L/320) pages. A page is taken from the free pages when the burst writes the first word of that page, and the lowest free page is taken. When both lanes take a page in the same core cycle, lane 0 takes the lowest free page and lane 1 the next.
+
+The two lanes write their words independently. When both lanes have a word for the same macro in one core cycle, lane 0's word is written in that cycle and lane 1's in a later one. Words of different bursts never share a row, because each page belongs to one burst.
 
 Word w of a burst lies in logical page w/64 and in group g = w/8. It is stored in macro (w mod 8) XOR h(g), where h(g) is bits 9 to 7 of g × 40503, at row 8p + (w mod 64)/8, where p is the physical page of logical page w/64.
 
-Every burst that writes its first word owns a descriptor slot, whose number is the burst's first physical page. The slot is four words of ``u_desc`` at row 4s to 4s+3. Word k holds the physical pages of logical pages 5k to 5k+4 in bits 29 to 0, page 5k+m in bits 6m+5 to 6m. Bits 31 and 30 of words 0, 1 and 2 hold tag bits 1 and 0, 3 and 2, and 5 and 4. Bits 31 and 30 of word 3 are zero. L and the page count are taken from the waveform entry, which cannot change while the burst is in flight.
+Every burst that writes its first word owns a descriptor slot, whose number is the burst's first physical page. The slot is four words of ``u_desc`` at row 4s to 4s+3, written in four consecutive core cycles after the burst completes. The slot of a dropped burst is not written. Where both lanes complete a burst in the same core cycle, lane 0's slot is written first. Word k holds the physical pages of logical pages 5k to 5k+4 in bits 29 to 0, page 5k+m in bits 6m+5 to 6m. Bits 31 and 30 of words 0, 1 and 2 hold tag bits 1 and 0, 3 and 2, and 5 and 4. Bits 31 and 30 of word 3 are zero. Page numbers beyond the burst's page count are undefined. L and the page count are taken from the waveform entry, which cannot change while the burst is in flight.
 
 Transmit
 --------
@@ -214,14 +220,14 @@ Each cycle with ``tx_valid`` high carries one couple. For couple n of a codeword
    * - ``tx_tag``
      - tag bits 2 to 0 for even n, tag bits 5 to 3 for odd n
 
-When ``tx_valid`` is low, ``tx_data``, ``tx_sob``, ``tx_eob`` and ``tx_tag`` are zero. The couples of one codeword are sent in order, and codewords never interleave. Bursts are emitted in the order in which they completed. When both lanes complete a burst in the same core cycle, lane 0's burst is emitted first.
+When ``tx_valid`` is low, ``tx_data``, ``tx_sob``, ``tx_eob`` and ``tx_tag`` are zero. The couples of one codeword are sent in order, and codewords never interleave. Bursts are emitted in the order in which they completed. A burst completes in the core cycle in which its last word is written, when ``COMPLETE`` counts it. When both lanes complete a burst in the same core cycle, lane 0's burst is emitted first. The lane crossing and the store write take a few core cycles more on one lane than the other at times, so two bursts whose last LLRs are sampled at the pins within one ``rxclk`` period and four core cycles of each other can be emitted in either order.
 
 Credit
 ^^^^^^
 
-The block sends a couple only while its credit count is above zero, and each couple sent takes one credit. Each level change of ``credit_rtn`` returns 8 couples of credit. The decoder changes ``credit_rtn`` at most once in four ``txclk`` cycles. The count saturates at 65,535.
+The block sends a couple only while the link is up and its credit count is above zero, and each couple sent takes one credit. Each level change of ``credit_rtn`` returns 8 couples of credit, counted two to three core cycles after the change through the synchronizer. The decoder changes ``credit_rtn`` at most once in four ``txclk`` cycles. A return and a couple sent in the same core cycle both count, and the count saturates at 65,535.
 
-After a core reset the link is down. The block sends nothing and ignores ``credit_rtn`` until software, having emptied or reset the decoder, writes ``CREDIT`` with ``START`` set. That write loads the count with the decoder's free space in couples and takes the present level of ``credit_rtn`` as the reference, so no edge is counted at that moment. Writing ``CREDIT`` with ``START`` clear takes the link down: couples that are not yet sent wait, and ``credit_rtn`` is ignored again.
+After a core reset the link is down. The block sends nothing and ignores ``credit_rtn`` until software, having emptied or reset the decoder, writes ``CREDIT`` with ``START`` set. That write loads the count with the decoder's free space in couples. Level changes of ``credit_rtn`` while the link is down add nothing, and this includes a level that changed during the reset or is held through it. A level change that falls within the APB access of a ``CREDIT`` write may or may not be counted, so the decoder holds ``credit_rtn`` steady from the start of that access until it completes. Writing ``CREDIT`` with ``START`` clear takes the link down and keeps the count. Couples that are not yet sent wait, and ``credit_rtn`` is ignored again. No couple is sent in the core cycle of any ``CREDIT`` write.
 
 APB registers
 -------------
@@ -235,7 +241,7 @@ An access completes with ``apb_pslverr`` high, and has no effect, in these cases
 * A write has ``apb_pstrb`` other than 1111.
 * A write to ``COMMIT`` is refused (see Waveform table).
 
-``apb_prdata`` is zero except in the cycle in which a read completes without error. Reserved bits read as zero and are ignored on write.
+``apb_prdata`` is zero except in the cycle in which a read completes without error. Reserved bits read as zero and are ignored on write, except in ``STAGE0`` to ``STAGE3``, which hold all 32 bits as written.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -336,9 +342,11 @@ An access completes with ``apb_pslverr`` high, and has no effect, in these cases
      - 0
      - word k of entry e at 0x200 + 16e + 4k, as committed
 
-The counters are 16 bits and wrap. A write of any value to a counter register clears both of its halves. ``STATUS.IDLE`` is set when no burst is open on either lane, none is stored or queued, and the assembler and transmit queue are empty. ``STATUS.FREE_PAGES`` counts free pages, 64 when idle.
+The counters are 16 bits and wrap. A write of any value to a counter register clears both of its halves. ``STATUS.IDLE`` is set when no burst is open on either lane, none is stored or queued, and the assembler and transmit queue are empty. ``STATUS.FREE_PAGES`` counts free pages, 64 when idle, two core cycles behind the allocations and returns.
 
-A read of ``COMMIT`` returns zero. Writes to ``ID``, ``STATUS`` and ``TABLE`` are ignored, and ``apb_pstrb`` is ignored on reads, both without error. An address that is not word aligned counts as unmapped. When a counter clear and a counted event fall in the same core cycle, the counter ends at 1. When an event sets a bit of ``IRQ_STATUS`` in the cycle of a write that clears it, the bit stays set. A ``CREDIT`` write with ``START`` clear keeps the count, and no couple is sent in the cycle of any ``CREDIT`` write.
+A read takes its value in one core cycle, so both halves of a counter and every field of a register are read together. An event counted in that cycle is not in the value read, and it shows in the next read.
+
+A read of ``COMMIT`` returns zero. Writes to ``ID``, ``STATUS`` and ``TABLE`` are ignored, and ``apb_pstrb`` is ignored on reads, both without error. An address that is not word aligned counts as unmapped. When a counter clear and a counted event fall in the same core cycle, the counter ends at 1. When an event sets a bit of ``IRQ_STATUS`` in the cycle of a write that clears it, the bit stays set. A write of ``CTRL``, ``TIMEOUT`` or ``IRQ_ENABLE`` takes effect in the next core cycle.
 
 .. list-table:: IRQ_STATUS bits
    :header-rows: 1
@@ -366,9 +374,9 @@ A read of ``COMMIT`` returns zero. Writes to ``ID``, ``STATUS`` and ``TABLE`` ar
      - a tag beat arrives while ``ENABLE`` is clear
    * - 6
      - ``COMMIT_REFUSED``
-     - a write to ``COMMIT`` is refused
+     - the commit check refuses a write to ``COMMIT``
 
-``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its enable.
+``irq`` is registered. It is high in each core cycle that follows a cycle in which some bit of ``IRQ_STATUS`` is set together with its enable.
 
 Waveform table
 --------------
@@ -460,7 +468,9 @@ A parity symbol of couple n is kept when its bit of ``KEEP`` for couple n mod P 
 * Reserved bits are zero.
 * No burst that uses the entry is in flight.
 
-A commit with ``VALID`` clear is checked only for the last rule, and makes the entry invalid. A burst is in flight from the look-up of its tag beat until it is dropped or its last couple leaves the assembler for the transmit queue. The last couple leaves the assembler at the latest when it is sent, so a commit is never refused for a burst whose last couple has been sent. When a commit and a tag beat for the same entry reach the table in the same core cycle, the tag beat is taken first, so the commit is refused and the burst uses the old entry.
+A commit with ``VALID`` clear is checked only for the last rule, and makes the entry invalid. Reserved bits are not stored, so they read as zero in ``TABLE`` after such a commit.
+
+A burst is in flight from the look-up of its tag beat until it is dropped or its last couple leaves the assembler for the transmit queue. It stops counting two core cycles after it is dropped, and at the latest in the core cycle after the one in which its last couple is at the pins. The commit is decided in one core cycle near the end of the ``COMMIT`` access. A tag beat for the same entry that is looked up in that cycle or earlier is taken first, so the commit is refused and the burst uses the old entry (or counts ``BAD_TAG`` if the old entry is not valid). A tag beat looked up after that cycle uses the new entry if the commit passes. The lane crossing hides the core cycle of a look-up, so a tag beat that arrives during the ``COMMIT`` access can meet either outcome, but the verdict of the commit and the entry that the burst uses always agree.
 
 Codeword order
 --------------
@@ -482,16 +492,16 @@ Resets
      - What it clears
    * - ``rst_n``
      - 200 ns, with ``pclk`` and ``core_clk`` running
-     - every burst in flight or stored, the waveform table, the staging words, all registers and counters, the credit count and link state; the APB side and the lanes see the core as not ready
+     - every burst in flight or stored, the waveform table, the staging words, all registers and counters, the credit count and the link state. The APB side and the lanes see the core as not ready.
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - the APB slave and its side of the handshake only; core registers and traffic are untouched
+     - the APB slave and its side of the handshake only. Core registers and traffic are untouched.
 
-While ``rst_n`` is low, ``tx_valid`` is low and the transmit outputs are zero. The core raises its ready flag one core cycle after it leaves reset. The flag reaches ``pclk`` and each ``rxclkN`` through two-flop synchronizers.
+While ``rst_n`` is low, ``tx_valid`` is low, the transmit outputs are zero, ``irq`` is low and ``txclk`` keeps running as ``core_clk`` inverted. The core raises its ready flag one core cycle after it leaves reset. The flag reaches ``pclk`` and each ``rxclkN`` through two-flop synchronizers.
 
 * An APB access that starts while ``rst_n`` is low, or within 8 ``pclk`` cycles after it rises, may complete with ``apb_pslverr`` and then has no effect. One that starts later completes normally. One that is in progress when ``rst_n`` falls completes with ``apb_pslverr`` or completes normally, and has no effect beyond its own.
-* While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and no access is accepted. An access that starts in the first two ``pclk`` cycles after ``presetn`` rises is held until the synchronizers have filled, and then completes normally. An access cut by ``presetn`` may or may not take effect, and changes nothing else.
+* While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low and no access is accepted. The slave leaves reset on the second ``pclk`` rising edge after ``presetn`` rises and fills its synchronizers on the next two. An access that starts before then is held with ``apb_pready`` low, and then completes normally. An access cut by ``presetn`` may or may not take effect, and changes nothing else. The next access waits until the core has finished the cut one, which for a ``COMMIT`` is the end of its check.
 * Lane beats are discarded until the ready flag reaches the lane clock. After any reset, a lane starts at its next tag beat.
-* The ``credit_rtn`` edge detector takes the present level as its reference when the core leaves reset, so a level held through reset adds no credit.
+* ``credit_rtn`` is ignored while ``rst_n`` is low and until the next ``CREDIT`` write with ``START`` set (see Credit), so a level change during reset or a level held through it adds no credit.
 
 After scan shift, the block is reset before functional use.
