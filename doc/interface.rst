@@ -470,7 +470,7 @@ A parity symbol of couple n is kept when its bit of ``KEEP`` for couple n mod P 
 
 A commit with ``VALID`` clear is checked only for the last rule, and makes the entry invalid. Reserved bits are not stored, so they read as zero in ``TABLE`` after such a commit.
 
-A burst is in flight from the look-up of its tag beat until it is dropped or its last couple leaves the assembler for the transmit queue. It stops counting two core cycles after it is dropped, and at the latest in the core cycle after the one in which its last couple is at the pins. The commit is decided in one core cycle near the end of the ``COMMIT`` access. A tag beat for the same entry that is looked up in that cycle or earlier is taken first, so the commit is refused and the burst uses the old entry (or counts ``BAD_TAG`` if the old entry is not valid). A tag beat looked up after that cycle uses the new entry if the commit passes. The lane crossing hides the core cycle of a look-up, so a tag beat that arrives during the ``COMMIT`` access can meet either outcome, but the verdict of the commit and the entry that the burst uses always agree.
+A burst is in flight from the look-up of its tag beat until it is dropped or its last couple leaves the assembler for the transmit queue. It stops counting two core cycles after it is dropped, and at the latest in the core cycle after the one in which its last couple is at the pins. The commit is decided in one core cycle near the end of the ``COMMIT`` access. A burst of the entry that is in flight in that cycle, or whose tag beat is looked up in it, refuses the commit, and such a burst uses the old entry (or counts ``BAD_TAG`` if the old entry is not valid). A tag beat looked up after that cycle uses the new entry if the commit passes. The lane crossing hides the core cycle of a look-up, so a tag beat that arrives during the ``COMMIT`` access can meet either outcome, but the verdict of the commit and the entry that the burst uses always agree.
 
 Codeword order
 --------------
