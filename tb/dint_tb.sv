@@ -210,6 +210,7 @@ module dint_tb;
   bit lane_live[2];
   int lane_quiet[2];
   bit lane_send_in_reset = 1'b0;
+  int lane_early_beats = 0;
   bit open_ambiguous[2];
   entry_t open_other[2];
   realtime open_time[2];
@@ -334,6 +335,10 @@ module dint_tb;
         if (b.kind == BEAT_TIMEOUT || b.kind == BEAT_OVERFLOW) b.kind = BEAT_IDLE;
       end else if (!lane_live[g]) begin
         while (lane_q[g].size() > 0 && lane_q[g][0].kind != BEAT_TAG) void'(lane_q[g].pop_front());
+        if (lane_quiet[g] < lane_early_beats) begin
+          b.kind = lane_quiet[g] == 0 ? BEAT_TAG : BEAT_LLR;
+          b.data = 6'($urandom);
+        end
         lane_quiet[g]++;
         if (lane_quiet[g] >= 8) lane_live[g] = 1'b1;
       end else begin
@@ -374,6 +379,7 @@ module dint_tb;
   int couples_seen = 0;
   int codewords_seen = 0;
   int tx_idle_cycles = 0;
+  int tx_gap = 0;
   logic [63:0] valid_history = '0;
   int peak_best = 0;
   int throughput_min = 1000000;
@@ -408,6 +414,7 @@ module dint_tb;
     codeword_sob = $realtime;
     lost_burst = null;
     candidates.delete();
+    if (trace) $display("%0.3f ns codeword starts, %0d cycles after the last", $realtime, tx_gap);
     if (exp_q.size() == 0) begin
       fail("codeword starts with no complete burst pending");
       codeword_lost = 1'b1;
@@ -535,6 +542,7 @@ module dint_tb;
       tx_idle_cycles++;
       return;
     end
+    tx_gap = tx_idle_cycles;
     tx_idle_cycles = 0;
     if (!rst_n) fail("tx_valid high while rst_n is low");
     couples_seen++;
@@ -962,12 +970,37 @@ module dint_tb;
   end
 
   task automatic power_on();
+    rst_n = 1'b0;
+    presetn = 1'b0;
     #(100.0);
     checks_on = 1'b1;
     #(250.0);
     @(negedge pclk);
     presetn = 1'b1;
     @(negedge core_clk);
+    rst_n = 1'b1;
+    pclk_cycles(10);
+  endtask
+
+  // each reset at its minimum length straight from the power-up state, presetn alone and then
+  // rst_n alone, or both together. The monitors start with rst_n, since a core not yet reset may
+  // drive anything.
+  task automatic power_on_minimum(bit together);
+    presetn = 1'b0;
+    if (together) begin
+      rst_n = 1'b0;
+      checks_on = 1'b1;
+    end
+    #(4.0 * pclk_period + 1.0);
+    presetn = 1'b1;
+    if (together) begin
+      #(201.0 - 4.0 * pclk_period - 1.0);
+    end else begin
+      pclk_cycles(2);
+      rst_n = 1'b0;
+      checks_on = 1'b1;
+      #(201.0);
+    end
     rst_n = 1'b1;
     pclk_cycles(10);
   endtask
@@ -1465,7 +1498,7 @@ module dint_tb;
     logic [31:0] data;
     int held;
     deadline = 1.5e6;
-    power_on();
+    power_on_minimum(1'b0);
     bring_up(300);
     setup_entries();
 
@@ -1580,6 +1613,27 @@ module dint_tb;
       pclk_cycles(4);
     end
 
+    // rst_n at its minimum length in each core cycle of the last beat's way from the lane into the
+    // store, in steps of three quarters of a core cycle; a tag beat and an LLR in the first two lane
+    // cycles after the release must be discarded without a count
+    set_timeout(0);
+    lane_early_beats = 2;
+    for (int step = 0; step < 24; step++) begin
+      setup_entries();
+      bring_up(64);
+      queue_burst(step % 2, 1 + step % 3, 0);
+      wait_lane(step % 2);
+      #(0.75 * core_period * step + 0.3);
+      rst_n = 1'b0;
+      #(201.0);
+      rst_n = 1'b1;
+      pclk_cycles(10);
+      check_idle($sformatf("after rst_n at lane crossing step %0d", step));
+      check_counters();
+      check_credit($sformatf("after rst_n at lane crossing step %0d", step));
+    end
+    lane_early_beats = 0;
+
     // traffic after the last reset
     set_timeout(0);
     setup_entries();
@@ -1600,8 +1654,11 @@ module dint_tb;
     bit same_old;
     bit same_new;
     realtime when;
+    int kind;
+    int index;
+    int timeout_value;
     deadline = 1.5e6;
-    power_on();
+    power_on_minimum(1'b1);
     bring_up(256);
     setup_entries();
     set_irq_enable(7'h01);
@@ -1750,6 +1807,104 @@ module dint_tb;
     quiesce();
     check_counters();
     check_idle("after the last reset");
+
+    // both resets at their minimum lengths in each core cycle of an access across the crossing,
+    // then an access in the first pclk cycle after they end
+    for (int offset = 0; offset < 32; offset++) begin
+      pulse_done = 1'b0;
+      fork
+        begin
+          @(negedge pclk);
+          #(0.75 * offset * core_period + 0.5);
+          rst_n = 1'b0;
+          presetn = 1'b0;
+          #(4.0 * pclk_period + 1.0);
+          presetn = 1'b1;
+          #(201.0 - 4.0 * pclk_period - 1.0);
+          rst_n = 1'b1;
+          pulse_done = 1'b1;
+        end
+      join_none
+      if (offset % 2 == 0) begin
+        apb_access(1'b1, REG_TIMEOUT, 32'h0000_2345 + 32'(offset), 4'hF);
+      end else begin
+        apb_access(1'b0, REG_ID, '0, 4'h0);
+        if (apb_done && !apb_err && apb_data != ID_VALUE) fail($sformatf("ID read cut by both resets gave %08x", apb_data));
+      end
+      wait (pulse_done);
+      apb_access(1'b0, REG_STATUS, '0, 4'h0);
+      if (!apb_done) fail($sformatf("access just after both resets at offset %0d did not complete", offset));
+      else if (!apb_err && apb_data != status_value(1'b1, PAGES)) fail($sformatf("STATUS just after both resets reads %08x", apb_data));
+      pclk_cycles(8);
+      reg_check(REG_TIMEOUT, 32'h0, "TIMEOUT after both resets in an access");
+      reg_check(REG_CTRL, 32'h0, "CTRL after both resets in an access");
+      reg_check(REG_STAGE0, 32'h0, "STAGE0 after both resets in an access");
+      check_irq("after both resets in an access");
+      check_credit("after both resets in an access");
+      check_idle("after both resets in an access");
+    end
+
+    // rst_n alone, presetn alone and both together at their minimum lengths, from a random state
+    // of the registers, the table, the credit and the traffic
+    for (int round = 0; round < 9; round++) begin
+      kind = round % 3;
+      setup_entries();
+      bring_up(256);
+      index = $urandom_range(8, ENTRIES - 1);
+      commit(index, dint_tb_entry::legal($urandom_range(7), $urandom_range(4, 200), 3, $urandom, $urandom_range(3)));
+      timeout_value = $urandom_range(1) == 0 ? 0 : $urandom_range(4000, 65535);
+      set_timeout(timeout_value);
+      set_irq_enable(7'($urandom));
+      for (int k = 0; k < 4; k++) reg_write(REG_STAGE0 + 12'(4 * k), $urandom);
+      decoder_hold = kind != 1 && $urandom_range(1) == 1;
+      background_on = 1'b1;
+      fork
+        background();
+      join_none
+      #(1.0 * $urandom_range(1000, 20000) + 0.1 * $urandom_range(9));
+      background_on = 1'b0;
+      if (kind != 1) rst_n = 1'b0;
+      if (kind != 0) presetn = 1'b0;
+      if (kind == 1) begin
+        #(4.0 * pclk_period + 1.0);
+        presetn = 1'b1;
+      end else if (kind == 2) begin
+        #(4.0 * pclk_period + 1.0);
+        presetn = 1'b1;
+        #(201.0 - 4.0 * pclk_period - 1.0);
+        rst_n = 1'b1;
+      end else begin
+        #(201.0);
+        rst_n = 1'b1;
+      end
+      if (kind != 1) begin
+        lane_q[0].delete();
+        lane_q[1].delete();
+        decoder_hold = 1'b0;
+      end
+      pclk_cycles(10);
+      if (kind == 1) begin
+        reg_check(REG_TIMEOUT, 32'(timeout_value), "TIMEOUT across presetn from a random state");
+        reg_check(REG_CTRL, 32'h1, "CTRL across presetn from a random state");
+        for (int k = 0; k < 4; k++) reg_check(REG_STAGE0 + 12'(4 * k), stage_model[k], "staging word across presetn from a random state");
+        check_table(index);
+        check_irq("across presetn from a random state");
+        quiesce();
+        check_credit("after presetn from a random state");
+      end else begin
+        reg_check(REG_TIMEOUT, 32'h0, "TIMEOUT after rst_n from a random state");
+        reg_check(REG_CTRL, 32'h0, "CTRL after rst_n from a random state");
+        for (int k = 0; k < 4; k++) reg_check(REG_STAGE0 + 12'(4 * k), 32'h0, "staging word after rst_n from a random state");
+        check_table(index);
+        check_irq("after rst_n from a random state");
+        check_credit("after rst_n from a random state");
+      end
+      check_counters();
+      check_idle($sformatf("after reset kind %0d from a random state", kind));
+    end
+    setup_entries();
+    bring_up(256);
+    set_timeout(0);
 
     // scan shift, then both resets before functional use
     // The monitors are held off until the resets assert, because the outputs carry shifted data.
@@ -2268,8 +2423,6 @@ module dint_tb;
       apb_clock();
     join_none
     #(1.0);
-    rst_n = 1'b0;
-    presetn = 1'b0;
     case (test_name)
       "workload": run_workload();
       "window": run_window();
