@@ -1124,6 +1124,8 @@ module dint_tb;
   task automatic run_short();
     entry_t e;
     int index;
+    int span;
+    dint_tb_expect x;
     deadline = 1.0e6;
     power_on();
     bring_up(256);
@@ -1172,6 +1174,72 @@ module dint_tb;
     latency_strict = 1'b0;
     check_counters();
     check_idle("after isolated bursts");
+
+    // a short burst on lane 1 completes in each core cycle around the end of a codeword from lane 0
+    follow_sweep(dint_tb_entry::legal(2, 40, 0, 0, 0), dint_tb_entry::legal(0, 4, 0, 0, 1));
+    follow_sweep(dint_tb_entry::legal(5, 50, 0, 0, 2), dint_tb_entry::legal(7, 4, 0, 0, 3));
+    follow_sweep(dint_tb_entry::legal(0, 30, 0, 0, 1), dint_tb_entry::legal(1, 10, 0, 0, 0));
+    follow_sweep(dint_tb_entry::legal(3, 25, 0, 0, 3), dint_tb_entry::legal(2, 13, 0, 0, 2));
+
+    // spans of two isolated codewords in core cycles, as the RTL at freeze sends them; a change means
+    // that the window serves its slots differently
+    commit(2, dint_tb_entry::legal(1, 31, 0, 0, 0));
+    commit(3, dint_tb_entry::legal(0, 61, 0, 0, 0));
+    for (int k = 0; k < 2; k++) begin
+      queue_burst(1 - k, 2 + k, 0);
+      quiesce();
+      x = all_bursts[all_bursts.size() - 1];
+      span = int'((x.eob_time - x.sob_time) / core_period + 0.5) + 1;
+      $display("SPAN entry %0d: %0d couples in %0d cycles", 2 + k, x.couples(0), span);
+      if (x.used >= 0 && span != (k == 0 ? 32 : 63)) fail($sformatf("entry %0d sent in %0d cycles, expected %0d", 2 + k, span, k == 0 ? 32 : 63));
+    end
+    check_counters();
+    check_idle("after the timing cases");
+  endtask
+
+  // the next burst leaves right after the codeword ahead, or at most one cycle over its own latency
+  // budget; the extra cycle is what couple 0 takes when its reads meet the last grants of the codeword ahead
+  task automatic follow_sweep(entry_t ahead, entry_t next);
+    dint_tb_expect first;
+    dint_tb_expect second;
+    realtime delay;
+    int latency;
+    int budget;
+    int ahead_llrs;
+    int ahead_couples;
+    int next_llrs;
+    commit(0, ahead);
+    commit(1, next);
+    ahead_llrs = int'(ahead.l);
+    ahead_couples = int'(ahead.n);
+    next_llrs = int'(next.l);
+    for (int step = 12; step < 28; step++) begin
+      delay = (ahead_llrs + 1) * rx_period[0] + (ahead_couples - 20 + step) * core_period - (next_llrs + 1) * rx_period[1];
+      fork
+        begin
+          queue_burst(0, 0, 0);
+        end
+        begin
+          #(delay);
+          queue_burst(1, 1, 0);
+        end
+      join
+      quiesce();
+      first = all_bursts[all_bursts.size() - 2];
+      second = all_bursts[all_bursts.size() - 1];
+      if (first.lane != 0 || second.lane != 1 || first.used < 0 || second.used < 0) begin
+        fail($sformatf("follow step %0d: bursts %0d and %0d not received and sent in order", step, first.id, second.id));
+        continue;
+      end
+      latency = int'($ceil((second.sob_time - second.done_time - rx_period[1]) / core_period - 1.0e-6)) - 3;
+      budget = 9 + dint_tb_entry::couple0_reads(next);
+      if (trace) $display("%0.3f ns follow step %0d: latency %0d, %0.1f cycles after the codeword ahead", $realtime, step,
+                          latency, (second.sob_time - first.eob_time) / core_period);
+      if (second.sob_time - first.eob_time > 1.5 * core_period && latency > budget) begin
+        fail($sformatf("follow step %0d: burst %0d took %0d cycles, above %0d, and left %0.0f cycles after the codeword ahead",
+                       step, second.id, latency, budget, (second.sob_time - first.eob_time) / core_period));
+      end
+    end
   endtask
 
   bit pulse_done;
