@@ -10,4 +10,5 @@ The ``dint`` block is the DVB-RCS2 return-link burst deinterleaver and turbo cod
    interface
    units
    integration
+   testplan
    design_review
