@@ -124,7 +124,7 @@ Mutants
      - Caught by ``short`` (Next burst). With the generators busy, a burst taken from the completion port is offered a cycle late, so a burst completing 12 or 13 cycles before the end of the codeword ahead leaves one cycle after it instead of right after it, two cycles over its budget.
    * - 96
      - ``dint_csr``: the capture condition of ``access_strb`` inverted
-     - Equivalent. The APB side changes ``csr_strb`` only at the ``pclk`` edge at which ``csr_req`` rises, and the core sees the request through a two-flop synchronizer. In the cycle before the capture, ``csr_strb`` therefore already holds the new value, which the mutant has loaded, and it stays so while the request is high. ``access_strb`` is read only in the decode cycle (``write_ok``, ``access_error``). The proof of ``signoff`` treats ``csr_strb`` as a free input and cannot use this.
+     - Equivalent. The APB side changes ``csr_strb`` only at the ``pclk`` edge at which ``csr_req`` rises, and the core sees the request through a two-flop synchronizer. In the cycle before the capture, ``csr_strb`` therefore already holds the new value, which the mutant has loaded, and it stays so while the request is high. ``access_strb`` is read only in the decode cycle (``write_ok``, ``access_error``).
 
 Not covered
 -----------
