@@ -22,7 +22,7 @@ SYNTH_INPUTS = design.json flow/config.mk flow/synth_names.tcl constraints/*.sdc
 FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/layout.mk flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/place.mk flow/hold_fences.tcl flow/release_fences.tcl flow/post_global_place.tcl flow/stitch.tcl flow/detail_place.tcl flow/padding.tcl flow/fences.tcl
 CTS_INPUTS = $(PLACE_INPUTS) flow/route.mk flow/pre_cts.tcl flow/clock_tree.tcl flow/cts.tcl flow/transmit.tcl
-ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route.tcl flow/antenna.tcl
+ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route.tcl flow/antenna.tcl flow/loop_split.tcl
 ECO_INPUTS = $(ROUTE_INPUTS) flow/eco.tcl
 
 .PHONY: all synth floorplan place cts grt route eco finish scan-shift four-state clock-reports handoff signoff report early check-floorplan bench ci clean FORCE

@@ -32,7 +32,7 @@ proc legalize_and_route {step} {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_$step.rpt
   plain_incremental_mode
-  repair_antennas -iterations 2 -ratio_margin 30 -jumper_only
+  repair_antennas -iterations 2 -ratio_margin $::dint_antenna_margin -jumper_only
 }
 
 # The resizer can hit GRT-0183 in its own reroutes. The changes made up to then stand, and the
@@ -46,11 +46,13 @@ proc tolerate_maze_stop {command} {
   }
 }
 
+source $::env(DINT_ROOT)/flow/loop_split.tcl
 proc report_stage_timing {step} {
   estimate_parasitics -global_routing
   puts "dint setup after $step"
   report_wns
   report_tns
+  dint_loop_split "after $step"
 }
 
 plain_incremental_mode
@@ -71,12 +73,25 @@ report_stage_timing "repair_timing"
 
 # One antenna repair, after the last full route: a full route drops the jumpers of an earlier repair,
 # which left 1,970 violations and a second set of diodes (global-routing trial 4 on place10, runs/grt10.rst).
-# The margin keeps long nets into the macros under the ratio after detailed routing moves their wires.
+# A margin of 30 put 10,432 diodes into the window and lost 0.81 ns there once legalized and routed,
+# and 10 put 5,982 and lost 0.30 ns (runs/place12.rst). The detailed router's own repair takes the rest.
 # The diodes land beside window cells inside their padding (DPL-0011 in run place9), so the cells
 # are legalized again and the nets of whatever moved are routed again.
-repair_antennas -iterations 5 -ratio_margin 30
+set ::dint_antenna_margin 10
+repair_antennas -iterations 5 -ratio_margin $::dint_antenna_margin
 legalize_and_route antenna
 report_stage_timing "antenna repair"
+
+# Nothing repaired the nets that the diodes and their new routes changed, and route12 signed off
+# with 1,216 slew misses on them at ss, so slew, capacitance and hold are repaired once more.
+tolerate_maze_stop repair_design_helper
+tolerate_maze_stop {repair_timing_helper -hold}
+legalize_and_route electrical
+report_stage_timing "electrical repair"
+
+puts "dint clock skew at global routing"
+report_clock_skew -setup -clock core_clk -corner slow -digits 3
+report_clock_skew -hold -clock core_clk -corner fast -digits 3
 
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -3,7 +3,11 @@
 # DINT_ECO_SPEF_DIR); where slew, capacitance, setup or hold is missed, the resizer repairs it, the
 # changed cells are legalized and only the nets whose pins changed or moved are routed again. The
 # result is 5_4_eco.odb, which the flow copies to 5_route.odb ahead of the finishing stage.
-# A setup miss deeper than ECO_LIMIT (ns, default 5) is for placement to mend and is left alone.
+# An ECO changes few cells. A setup miss deeper than ECO_LIMIT (ns, default 0.5) is left alone, and
+# the stage fails when its changes pass ECO_MAX_CELLS changed cells (default 250) or ECO_MAX_NETS
+# rerouted nets (default 1000), or when a rerouted net comes out longer than 1.5 times its length
+# before the ECO (or its pins' bounding box, for a new net) plus 25 um. Repairs that large belong in
+# the placement or routing stages.
 # Extraction is not run in this session: in run route10 it reordered the database's wires, and the
 # detailed router then stopped on 206 of them as non-orthogonal (DRT-1010).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -17,7 +21,9 @@ set_propagated_clock [all_clocks]
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
-set limit [expr {[info exists ::env(ECO_LIMIT)] ? $::env(ECO_LIMIT) : 5}]
+set limit [expr {[info exists ::env(ECO_LIMIT)] ? $::env(ECO_LIMIT) : 0.5}]
+set max_cells [expr {[info exists ::env(ECO_MAX_CELLS)] ? $::env(ECO_MAX_CELLS) : 250}]
+set max_nets [expr {[info exists ::env(ECO_MAX_NETS)] ? $::env(ECO_MAX_NETS) : 1000}]
 
 # The flow's corners and the sign-off's SPEF for each
 set spef_dir $::env(DINT_ECO_SPEF_DIR)
@@ -122,6 +128,9 @@ foreach net [$block getNets] {
 }
 set place_before [dict create]
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   dict set place_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
@@ -160,15 +169,23 @@ if {$repair_setup} {
 if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 }
-# only new and resized cells may move, so that few nets lose their wires
+# Only new and resized cells may move, so that few nets lose their wires. They keep a free site on
+# either side: a hold buffer set against a window register in eco12's first run left the
+# register's RESET_B without an access point (DRT-1231).
 set held {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $place_before $name]
       && [lindex [dict get $place_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    lappend moving $name
   }
+}
+if {[llength $moving] > 0} {
+  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
 }
 detailed_placement
 foreach inst $held {
@@ -176,7 +193,25 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# nets whose pins changed, or whose instances moved or changed size, lose their wires
+# changed cells: new, removed, resized or moved, fill cells aside
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $place_before $name] || [dict get $place_before $name] ne $now} {
+    incr changed_cells
+  }
+}
+foreach name [dict keys $place_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr changed_cells
+  }
+}
+
+# nets whose pins changed, or whose instances moved or changed size, are routed again
 set touched {}
 foreach net [$block getNets] {
   if {[dint_is_supply $net]} {
@@ -194,14 +229,51 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed} {
+  if {$changed && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend touched $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
   }
 }
-puts "dint eco: [llength $touched] nets to route again"
+puts "dint eco: $changed_cells changed cells, [llength $touched] nets to route again (bounds $max_cells and $max_nets)"
+if {$changed_cells > $max_cells || [llength $touched] > $max_nets} {
+  error "dint eco: the repair changes $changed_cells cells and [llength $touched] nets, over the ECO's bounds of $max_cells and $max_nets; a repair that large belongs in placement or routing"
+}
+
+# routed lengths from the database's wires, in um
+proc dint_routed_lengths {nets file} {
+  set names [lmap net $nets {$net getName}]
+  if {[llength $names] == 0} {
+    return [dict create]
+  }
+  report_wire_length -net $names -detailed_route -file $file
+  set lengths [dict create]
+  set stream [open $file]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^drt: (\S+) ([0-9.]+) } $line -> name length]} {
+      close $stream
+      error "dint eco: unread line in $file: $line"
+    }
+    dict set lengths $name $length
+  }
+  close $stream
+  return $lengths
+}
+proc dint_longest {lengths} {
+  set longest {none 0}
+  dict for {name length} $lengths {
+    if {$length > [lindex $longest 1]} {
+      set longest [list $name $length]
+    }
+  }
+  return $longest
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+set routed [lsearch -all -inline -not [lmap net $touched {expr {[$net getWire] eq "NULL" ? "" : $net}}] {}]
+set length_before [dint_routed_lengths $routed $::env(REPORTS_DIR)/5_4_eco_length_before.csv]
+foreach net $routed {
+  odb::dbWire_destroy [$net getWire]
+}
+
 # The window's tiles are full, so the few rerouted nets may share a tile over its capacity. The
 # detailed router clears that.
 global_route -end_incremental -allow_congestion
@@ -209,13 +281,74 @@ global_route -end_incremental -allow_congestion
 set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $::env(NUM_CORES)}]
 set_thread_count $threads
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+
+# The router can stop with DRT-1231 on a pin of a net that was not touched (eco12: a window
+# register's RESET_B, the same pin in two runs). That net loses its wire too and the route runs again.
+# The pin is named only in the log.
+set log_file [expr {[info exists ::env(DINT_ECO_LOG)] ? $::env(DINT_ECO_LOG) : "$::env(LOG_DIR)/5_4_eco.log"}]
+proc dint_route_with_access_retry {route_args log_file attempts} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    if {![regexp {DRT-1231} $message] || $attempt >= $attempts} {
+      error $message
+    }
+    set stream [open $log_file]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {[llength $pins] == 0} {
+      error "dint eco: DRT-1231 without a pin in $log_file"
+    }
+    set pin [lindex $pins end]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "dint eco: DRT-1231 on $pin, whose instance is not found"
+    }
+    set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+    puts "dint eco: DRT-1231 on $pin, net [$net getName] loses its wire, route again"
+    if {[$net getWire] ne "NULL"} {
+      set ::length_before [dict merge $::length_before \
+        [dint_routed_lengths [list $net] $::env(REPORTS_DIR)/5_4_eco_length_retry.csv]]
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend ::touched $net
+  }
+}
+dint_route_with_access_retry $route_args $log_file 4
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+
+set length_after [dint_routed_lengths $touched $::env(REPORTS_DIR)/5_4_eco_length_after.csv]
+lassign [dint_longest $length_before] name length
+puts [format "dint eco: longest rerouted net before %s, %.1f um" $name $length]
+lassign [dint_longest $length_after] name length
+puts [format "dint eco: longest rerouted net after %s, %.1f um" $name $length]
+set detours 0
+foreach net $touched {
+  set name [$net getName]
+  if {![dict exists $length_after $name]} {
+    error "dint eco: rerouted net $name has no routed length"
+  }
+  set box [$net getTermBBox]
+  set reference [expr {([$box dx] + [$box dy]) / double([$block getDbUnitsPerMicron])}]
+  if {[dict exists $length_before $name]} {
+    set reference [expr {max($reference, [dict get $length_before $name])}]
+  }
+  set after [dict get $length_after $name]
+  if {$after > 1.5 * $reference + 25} {
+    incr detours
+    puts [format "dint eco: detour on %s, %.1f um against %.1f um" $name $after $reference]
+  }
+}
+if {$detours > 0} {
+  error "dint eco: $detours rerouted nets went round, see 5_4_eco_routed.odb"
+}
 
 # The diodes' nets go through global routing again, which marks the guides congested unless it
 # is told otherwise, and the detailed router then refuses them (DRT-0352 in run route10's ECO).
 if {[check_antennas]} {
-  repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+  repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

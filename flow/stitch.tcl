@@ -274,11 +274,15 @@ if {[llength $chains] != 8 || $stitched != [llength $flops]} {
   error "dint scan: [llength $chains] chains hold $stitched flops, expected 8 chains and [llength $flops] flops"
 }
 
+set released {}
+set direct_sinks {}
+
 # Each scan_out port carries a constant, through buffers at most. The pin nearest the constant
 # (the port itself or a buffer input) is moved onto the last flop's Q, so that the buffer still drives the port.
 set sinks {}
 foreach index {0 1 2 3 4 5 6 7} {
   set sink [$block findBTerm "scan_out\[$index\]"]
+  set direct 1
   set net [$sink getNet]
   while {$net ne "NULL" && [set source [dint::driver $net]] ne ""} {
     set inst [$source getInst]
@@ -289,9 +293,58 @@ foreach index {0 1 2 3 4 5 6 7} {
       error "dint scan: scan_out\[$index\] is driven by logic ([$inst getName]), not by a constant"
     }
     set sink [$inst findITerm A]
+    set direct 0
     set net [$sink getNet]
   }
   lappend sinks $sink
+  lappend direct_sinks $direct
+}
+
+# Every scan port gets a buffer of its own, as the other ports have from placement. A scan_in port
+# had no load when placement buffered the ports, and a scan_out port may sit straight on its tie
+# cell, so without one each would meet a flop directly (scan_in[5] and scan_out[2] in run route12).
+# The buffers are not held: a held buffer stopped placement repair of the last flop's net (RSZ-3006).
+set port_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+proc place_at_port {inst bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+set chain_heads {}
+foreach index {0 1 2 3 4 5 6 7} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $port connect $net
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] > 0} {
+    error "dint scan: scan_in\[$index\] already has [llength $loads] loads before stitching"
+  }
+  set buffer [odb::dbInst_create $block $port_master "scan_in${index}_port_buffer"]
+  [$buffer findITerm A] connect $net
+  set head [odb::dbNet_create $block "scan_in${index}_buffered"]
+  [$buffer findITerm X] connect $head
+  place_at_port $buffer $port
+  lappend chain_heads $head
+}
+foreach index {0 1 2 3 4 5 6 7} {
+  if {![lindex $direct_sinks $index]} {
+    continue
+  }
+  set sink [lindex $sinks $index]
+  set buffer [odb::dbInst_create $block $port_master "scan_out${index}_port_buffer"]
+  set net [$sink getNet]
+  if {$net ne "NULL"} {
+    lappend released [$net getId]
+    $sink disconnect
+  }
+  set net [odb::dbNet_create $block "scan_out${index}_port"]
+  $sink connect $net
+  [$buffer findITerm X] connect $net
+  place_at_port $buffer $sink
+  lset sinks $index [$buffer findITerm A]
 }
 
 # SCE joins the clock gates behind the scan_en port buffer, where placement has added one
@@ -305,17 +358,11 @@ while {1} {
 }
 
 # stitch
-set released {}
 set file [open $::dint_chain_file w]
 puts $file "# scan chains written by flow/stitch.tcl, flops in shift order from scan_in"
 foreach index {0 1 2 3 4 5 6 7} {
   lassign [lindex $chains $index] domain members
-  set port [$block findBTerm "scan_in\[$index\]"]
-  set previous [$port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-    $port connect $previous
-  }
+  set previous [lindex $chain_heads $index]
 
   set inversions 0
   set wire 0
@@ -375,7 +422,7 @@ foreach id [lsort -integer -unique $released] {
 # walk each chain from its port through the SCD pins, as stitched
 set walked 0
 foreach index {0 1 2 3 4 5 6 7} {
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set net [lindex $chain_heads $index]
   set last [[lindex $sinks $index] getNet]
   set length 0
   while {$net ne $last} {
@@ -393,4 +440,15 @@ foreach index {0 1 2 3 4 5 6 7} {
 }
 if {$walked != [llength $flops]} {
   error "dint scan: $walked of [llength $flops] scan flops stitched"
+}
+
+# every scan port on a buffer of its own
+foreach name {scan_in scan_out} {
+  foreach index {0 1 2 3 4 5 6 7} {
+    set net [[$block findBTerm "$name\[$index\]"] getNet]
+    set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[llength $cells] != 1 || [dint::signal_pins [[lindex $cells 0] getMaster]] ne {A X}} {
+      error "dint scan: $name\[$index\] is not on a buffer of its own"
+    }
+  }
 }
