@@ -25,7 +25,7 @@ CTS_INPUTS = $(PLACE_INPUTS) flow/route.mk flow/pre_cts.tcl flow/clock_tree.tcl 
 ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route.tcl flow/antenna.tcl
 ECO_INPUTS = $(ROUTE_INPUTS) flow/eco.tcl
 
-.PHONY: all synth floorplan place cts grt route eco finish scan-shift four-state clock-reports handoff signoff report early check-floorplan bench ci clean FORCE
+.PHONY: all synth floorplan place cts grt route eco finish scan-shift four-state clock-reports handoff views signoff report early check-floorplan bench ci clean FORCE
 
 all: place
 
@@ -128,9 +128,22 @@ clock-reports: finish
 	    openroad -exit -no_splash -threads 2 scripts/clock_report.tcl || exit 1; \
 	done
 
-# hand-off views from the final layout
-handoff: clock-reports
-	scripts/views.sh $(RESULTS) build/handoff
+# Hand-off views from the final layout and the sign-off's extraction of it, read back against both.
+# PARASITICS holds parasitics/CORNER.spef as signoff writes them; it is extracted again when older
+# than the layout. "make views RESULTS=... PARASITICS=..." writes and checks the views of another
+# run without running the flow.
+PARASITICS ?= build/parasitics
+
+handoff: finish
+	@if [ ! -s $(PARASITICS)/parasitics/ss_100C_1v60.spef ] || \
+	    [ $(RESULTS)/6_final.odb -nt $(PARASITICS)/parasitics/ss_100C_1v60.spef ]; then \
+	  signoff run signoff/dint.toml --only parasitics -j $(NUM_CORES) --out $(PARASITICS); \
+	fi
+	$(MAKE) --no-print-directory views
+
+views: $(SRAM_LIBS) $(SRAM_LEFS)
+	scripts/views.sh $(RESULTS) $(PARASITICS)/parasitics build/handoff
+	scripts/check_views.sh $(RESULTS) $(PARASITICS)/parasitics build/handoff
 
 # the whole sign-off: the command, the own scripts and the views
 signoff: finish

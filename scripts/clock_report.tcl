@@ -113,7 +113,19 @@ if {[catch {
   }
 
   if {$spef ne ""} {
+    # the sign-off's extraction separates hierarchy with "|", the flow's with "/"
+    set channel [open $spef r]
+    set divider ""
+    while {$divider eq "" && [gets $channel line] >= 0} {
+      regexp {^\*DIVIDER\s+(\S)} $line -> divider
+    }
+    close $channel
+    if {$divider eq ""} {
+      error "$spef has no *DIVIDER line"
+    }
+    sta::set_path_divider $divider
     read_spef $spef
+    sta::set_path_divider /
     note "parasitics from $spef"
   } else {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl

@@ -17,7 +17,9 @@ for corner in ss ff; do
     DINT_CORNER="$corner" DINT_REPORT="build/clocks/clocks_$corner.txt" \
     openroad -exit -no_splash -threads 2 scripts/clock_report.tcl
 done
-step handoff scripts/views.sh "$results" build/handoff
+# the views take the parasitics that the command extracted
+step handoff scripts/views.sh "$results" build/signoff/dint/parasitics build/handoff
+step handoff-checks scripts/check_views.sh "$results" build/signoff/dint/parasitics build/handoff
 
 echo "signoff: $failed steps failed"
 [ "$failed" -eq 0 ]

@@ -1,24 +1,6 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
-
-proc fail {message} {
-  puts stderr "write_views: $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc input_file {path} {
-  set path [file normalize $path]
-  if {![file isfile $path] || [file size $path] == 0} {
-    fail "$path is missing or empty"
-  }
-  return $path
-}
+set script_name write_views
+source [file join $root scripts view_inputs.tcl]
 
 # A view is written under a temporary name and renamed only once it is complete and carries its
 # origin line, so that a failed session never leaves a view behind.
@@ -37,50 +19,43 @@ proc publish {partial path closing header} {
   puts "write_views: wrote $path"
 }
 
-proc cell_libraries {corner} {
-  switch -- $corner {
-    ss { set cell_library sky130_fd_sc_hd__ss_100C_1v60.lib }
-    tt { set cell_library sky130_fd_sc_hd__tt_025C_1v80.lib }
-    ff { set cell_library sky130_fd_sc_hd__ff_n40C_1v95.lib }
-    default { fail "DINT_CORNER must be ss, tt or ff, not $corner" }
-  }
-  set libraries [list [input_file [setting PDK_ROOT]/sky130A/libs.ref/sky130_fd_sc_hd/lib/$cell_library]]
-  foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
-    lappend libraries [input_file $::root/build/flow/lib/${macro}_TT_1p8V_25C.lib]
-  }
-  return $libraries
-}
-
-proc spef_file {} {
-  if {[info exists ::env(DINT_SPEF)] && $::env(DINT_SPEF) ne ""} {
-    return [input_file $::env(DINT_SPEF)]
-  }
-  input_file [setting FLOW_HOME]/platforms/sky130hd/setRC.tcl
-  return ""
-}
-
-proc read_parasitics {spef} {
-  if {$spef eq ""} {
-    source [setting FLOW_HOME]/platforms/sky130hd/setRC.tcl
-    estimate_parasitics -placement
-    return "no SPEF given, parasitics estimated from placement (estimate_parasitics -placement)"
-  }
-
-  # read_spef takes a node "name:index" as a pin of instance "name" where one exists, so the
-  # internal nodes of a net named like an instance are dropped. Such a database is refused.
-  set block [ord::get_db_block]
-  set clashes [lmap net [$block getNets] {
-    if {[$block findInst [$net getName]] eq "NULL"} {
+# Removes from the edge arcs of a port the delay and transition tables of the output transitions
+# that the arc's clock edge does not give. senses maps {port timing_type} to the transitions kept.
+proc prune_edge_arcs {path senses} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  set ports [lsort -unique [lmap key [dict keys $senses] {lindex $key 0}]]
+  set kept {}
+  set dropped {}
+  set port ""
+  set type ""
+  set skip 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set port [expr {$name in $ports ? $name : ""}]
+    } elseif {$port ne ""} {
+      regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type
+      if {[regexp {^\s*(cell_(rise|fall)|(rise|fall)_transition)\(} $line -> table delay slew]} {
+        set key [list $port $type]
+        if {[dict exists $senses $key] && "$delay$slew" ni [dict get $senses $key]} {
+          set skip 1
+          lappend dropped "$port $type $table"
+        }
+      }
+    }
+    if {$skip} {
+      if {[regexp {^\s*\}\s*$} $line]} {
+        set skip 0
+      }
       continue
     }
-    $net getName
-  }]
-  if {[llength $clashes]} {
-    error "[llength $clashes] nets are named like an instance ([lindex $clashes 0] and others),\
-      so read_spef would drop their internal nodes"
+    lappend kept $line
   }
-  read_spef $spef
-  return "parasitics from [file tail $spef]"
+  set channel [open $path w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  return $dropped
 }
 
 # inputs
@@ -94,8 +69,8 @@ switch -- $view {
     set corner [setting DINT_CORNER]
     set libraries [cell_libraries $corner]
     set sdc [input_file [setting DINT_SDC]]
-    set spef [spef_file]
-    set path $views/dint_$corner.lib
+    set spef [input_file [setting DINT_SPEF]]
+    set paths [list $views/dint_$corner.lib]
   }
   sdc {
     set mode [setting DINT_MODE]
@@ -103,14 +78,14 @@ switch -- $view {
       fail "DINT_MODE must be func or shift, not $mode"
     }
     set constraints [input_file $root/constraints/dint_$mode.sdc]
-    set spef [spef_file]
-    set path $views/dint_$mode.sdc
+    set spefs [dict create ss [input_file [setting DINT_SPEF_SS]] ff [input_file [setting DINT_SPEF_FF]]]
+    set paths [list $views/dint_$mode.sdc]
   }
   lef {
-    set path $views/dint.lef
+    set paths [list $views/dint.lef]
   }
   verilog {
-    set path $views/dint.v
+    set paths [list $views/dint.v $views/dint.pg.v]
   }
   default {
     fail "DINT_VIEW must be liberty, sdc, lef or verilog, not $view"
@@ -118,8 +93,11 @@ switch -- $view {
 }
 
 file mkdir $views
+foreach path $paths {
+  file delete -force $path $path.partial $path.partial.sdc
+}
+set path [lindex $paths 0]
 set partial $path.partial
-file delete -force $path $partial $partial.sdc
 
 if {[catch {
   switch -- $view {
@@ -158,12 +136,14 @@ if {[catch {
       # read_liberty rejects. Such a clock is deleted with the output delays that refer to it, so
       # the port is modelled from its source clock and the other arcs are unchanged.
       set forwarded {}
+      set forwarded_ports {}
       foreach clock [all_clocks] {
         set outputs [lmap pin [get_property $clock sources] {
           expr {[$pin is_top_level_port] && [get_property $pin direction] eq "output"}
         }]
         if {[get_property $clock is_generated] && [llength $outputs] && 0 ni $outputs} {
           lappend forwarded [get_name $clock]
+          lappend forwarded_ports {*}[lmap pin [get_property $clock sources] {get_full_name $pin}]
           delete_generated_clock $clock
         }
       }
@@ -171,12 +151,36 @@ if {[catch {
       set parasitics [read_parasitics $spef]
 
       write_timing_model -library_name dint_$corner -cell_name dint $partial
+
+      # On a port that the clock reaches through an inverter, write_timing_model gives each edge arc
+      # both output transitions, one of them with a delay that the clock never makes (txclk rising
+      # at about the core_clk rising edge). Each edge arc keeps only the transitions that the clock's
+      # own arrivals at the port show for that edge.
+      sta::find_timing -full_update
+      set senses {}
+      foreach port $forwarded_ports {
+        set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+        foreach transition {rise fall} {
+          set paths [$vertex path_iterator $transition max]
+          while {[$paths has_next]} {
+            set tag [[$paths next] tag]
+            if {[regexp {^\S+ \S+ [v^]max (\S+) ([v^]) \(clock prop\)} $tag -> clock edge]} {
+              dict lappend senses [list $port [expr {$edge eq "^" ? "rising_edge" : "falling_edge"}]] $transition
+            }
+          }
+          $paths finish
+        }
+        if {![llength [lsearch -all -index 0 -exact [dict keys $senses] $port]]} {
+          error "no clock arrival at the forwarded clock port $port"
+        }
+      }
+      set dropped [prune_edge_arcs $partial $senses]
       set header [join [list \
-        "/* $origin, corner $corner ([file tail [lindex $libraries 0]])" \
+        "/* $origin, corner $corner ([file tail [lindex $libraries 0]]), parasitics from $parasitics" \
         "   constraints from [file tail $sdc] without its $removed set_driving_cell lines, clocks propagated" \
         "   timing derates of the constraints not applied, write_timing_model sets them aside" \
         "   generated clocks on outputs deleted before the model was written: [expr {[llength $forwarded] ? $forwarded : "none"}]" \
-        "   $parasitics" \
+        "   edge arcs of their ports kept for the clock's own transitions only, [llength $dropped] tables removed: [join $dropped {, }]" \
         "   The SRAM macros are timed from their typical Liberty (TT 1.8 V 25 C) at every corner," \
         "   so arcs through them are an estimate at ss and ff. */"] "\n"]
       publish $partial $path {^\}\s*$} $header
@@ -189,7 +193,7 @@ if {[catch {
         }
       }
       read_db $odb
-      set parasitics [read_parasitics $spef]
+      set parasitics [dict values [dict map {corner spef} $spefs {read_parasitics $spef -corner $corner}]]
 
       # After the tree the constraints refer the port delays to the register nearest the mean
       # clock arrival at both corners, which write_sdc keeps as a reference pin. They source
@@ -198,14 +202,32 @@ if {[catch {
       cd $root
       read_sdc $constraints
       write_sdc -no_timestamp $partial
+
+      # the view must stand alone
+      set channel [open $partial r]
+      set text [read $channel]
+      close $channel
+      if {[regexp -line {^\s*(source|read_sdc|include)\s.*$} $text line]} {
+        error "[file tail $path] still reads another file: $line"
+      }
       set header [join [list \
         "# $origin, constraints/[file tail $constraints] flattened by write_sdc" \
-        "# reference pins chosen at ss and ff, $parasitics"] "\n"]
+        "# reference pins chosen at ss and ff, parasitics from [join $parasitics { and }]"] "\n"]
       publish $partial $path {^create_clock } $header
     }
     lef {
       read_db $odb
       write_abstract_lef -bloat_occupied_layers $partial
+
+      # supply pins as pins, not only as obstructions
+      set channel [open $partial r]
+      set text [read $channel]
+      close $channel
+      foreach use {POWER GROUND} {
+        if {![regexp -line "^\\s*USE $use ;" $text]} {
+          error "the abstract has no pin of USE $use"
+        }
+      }
       publish $partial $path {^END LIBRARY} "# $origin, write_abstract_lef -bloat_occupied_layers"
     }
     verilog {
@@ -224,6 +246,10 @@ if {[catch {
       }
       write_verilog -remove_cells $no_signal $partial
       publish $partial $path {^endmodule} "// $origin, without cells that have no signal pins"
+      set path [lindex $paths 1]
+      set partial $path.partial
+      write_verilog -include_pwr_gnd -remove_cells $no_signal $partial
+      publish $partial $path {^endmodule} "// $origin, with supply pins, without cells that have no signal pins"
     }
   }
 } message]} {

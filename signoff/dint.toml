@@ -22,6 +22,15 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 # the flow's copy, with antenna gate areas on the inputs
 lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# hand-off views, as make handoff writes them from the final layout (scripts/write_views.tcl)
+[[rebuilt]]
+committed = "views/dint.lef"
+built = "build/handoff/dint.lef"
+
+[[rebuilt]]
+committed = "views/dint_*.lib"
+built = "build/handoff/dint_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dint_func.sdc"]

@@ -80,7 +80,8 @@ The project needs the `signoff` command, Verilator, Yosys with read_slang, OpenR
 | `make place` | ORFS synthesis, floorplan and placement into `build/flow` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later flow stages, each from the database of the one before; `eco` runs `signoff run --only parasitics` on the routed database and repairs slew, capacitance, setup (misses within 5 ns) and hold from those parasitics (`flow/eco.tcl`; run to the finishing stages once, on route10, `runs/eco10.rst`) |
 | `make scan-shift`, `make four-state`, `make clock-reports` | the own checks on the final layout |
-| `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC for both modes and the clock reports into `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF at each corner from the sign-off's extraction, SDC for both modes and the clock reports at ss and ff into `build/handoff`, each LEF, Liberty and SDC read back (`scripts/check_views.sh`) |
+| `make views RESULTS=... PARASITICS=...` | the same from another run's results and sign-off folder, without running the flow |
 | `make signoff` | the whole flow to GDS, `signoff run`, the own checks on the final layout and the hand-off views |
 | `make report` | placed timing, cells by unit and the layout picture |
 | `make early` | `signoff run --early` on the placed database |
