@@ -25,7 +25,7 @@ CTS_INPUTS = $(PLACE_INPUTS) flow/route.mk flow/pre_cts.tcl flow/clock_tree.tcl 
 ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route.tcl flow/antenna.tcl flow/loop_split.tcl
 ECO_INPUTS = $(ROUTE_INPUTS) flow/eco.tcl
 
-.PHONY: all synth floorplan place cts grt route eco finish scan-shift four-state clock-reports handoff views signoff report early check-floorplan bench ci clean FORCE
+.PHONY: all synth floorplan place cts grt route eco finish parasitics scan-shift four-state clock-reports handoff views signoff report early check-floorplan bench ci clean FORCE
 
 all: place
 
@@ -120,25 +120,28 @@ scan-shift: finish
 four-state: finish
 	scripts/four_state.sh $(RESULTS)/6_final.v build/four_state
 
-clock-reports: finish
-	@mkdir -p build/clocks
-	for corner in ss ff; do \
-	  DINT_ODB=$(RESULTS)/6_final.odb DINT_SPEF=$(RESULTS)/6_final.spef DINT_CORNER=$$corner \
-	    DINT_REPORT=build/clocks/clocks_$$corner.txt \
-	    openroad -exit -no_splash -threads 2 scripts/clock_report.tcl || exit 1; \
-	done
-
-# Hand-off views from the final layout and the sign-off's extraction of it, read back against both.
+# The clock reports and the hand-off views take the sign-off's extraction of the final layout.
 # PARASITICS holds parasitics/CORNER.spef as signoff writes them; it is extracted again when older
 # than the layout. "make views RESULTS=... PARASITICS=..." writes and checks the views of another
 # run without running the flow.
 PARASITICS ?= build/parasitics
 
-handoff: finish
+parasitics: finish
 	@if [ ! -s $(PARASITICS)/parasitics/ss_100C_1v60.spef ] || \
 	    [ $(RESULTS)/6_final.odb -nt $(PARASITICS)/parasitics/ss_100C_1v60.spef ]; then \
 	  signoff run signoff/dint.toml --only parasitics -j $(NUM_CORES) --out $(PARASITICS); \
 	fi
+
+clock-reports: parasitics
+	@mkdir -p build/clocks
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  DINT_ODB=$(RESULTS)/6_final.odb DINT_SPEF=$(PARASITICS)/parasitics/$$corner.spef \
+	    DINT_CORNER=$${corner%%_*} DINT_REPORT=build/clocks/clocks_$${corner%%_*}.txt \
+	    openroad -exit -no_splash -threads 2 scripts/clock_report.tcl || exit 1; \
+	done
+
+# hand-off views from the final layout, read back against it
+handoff: parasitics
 	$(MAKE) --no-print-directory views
 
 views: $(SRAM_LIBS) $(SRAM_LEFS)

@@ -12,12 +12,13 @@ step signoff signoff run signoff/dint.toml -j 10
 step scan-shift scripts/scan_shift.sh "$results/6_final.v" "$results/dint_scan_chains.txt" build/scan
 step four-state scripts/four_state.sh "$results/6_final.v" build/four_state
 mkdir -p build/clocks
-for corner in ss ff; do
-  step "clocks-$corner" env DINT_ODB="$results/6_final.odb" DINT_SPEF="$results/6_final.spef" \
-    DINT_CORNER="$corner" DINT_REPORT="build/clocks/clocks_$corner.txt" \
+# the clock reports and the views take the parasitics that the command extracted
+for corner in ss_100C_1v60 ff_n40C_1v95; do
+  step "clocks-${corner%%_*}" env DINT_ODB="$results/6_final.odb" \
+    DINT_SPEF="build/signoff/dint/parasitics/$corner.spef" DINT_CORNER="${corner%%_*}" \
+    DINT_REPORT="build/clocks/clocks_${corner%%_*}.txt" \
     openroad -exit -no_splash -threads 2 scripts/clock_report.tcl
 done
-# the views take the parasitics that the command extracted
 step handoff scripts/views.sh "$results" build/signoff/dint/parasitics build/handoff
 step handoff-checks scripts/check_views.sh "$results" build/signoff/dint/parasitics build/handoff
 
