@@ -20,7 +20,9 @@ set_placement_padding -instances [get_cells u_asm/u_win/*] -left 0 -right 0
 set_propagated_clock [all_clocks]
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+# With a hold margin of 0.05 ns, route12's ECO put 116 hold buffers into the window for two endpoints
+# that missed by 0.010 ns, and its detailed route then stalled on 50 violations.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02}]
 set limit [expr {[info exists ::env(ECO_LIMIT)] ? $::env(ECO_LIMIT) : 0.5}]
 set max_cells [expr {[info exists ::env(ECO_MAX_CELLS)] ? $::env(ECO_MAX_CELLS) : 250}]
 set max_nets [expr {[info exists ::env(ECO_MAX_NETS)] ? $::env(ECO_MAX_NETS) : 1000}]
