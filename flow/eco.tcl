@@ -240,13 +240,18 @@ if {$changed_cells > $max_cells || [llength $touched] > $max_nets} {
   error "dint eco: the repair changes $changed_cells cells and [llength $touched] nets, over the ECO's bounds of $max_cells and $max_nets; a repair that large belongs in placement or routing"
 }
 
-# routed lengths from the database's wires, in um
+# Routed lengths from the database's wires, in um. report_wire_length skips a net named with
+# escaped brackets (wr_data\[38\]) when it is given by name, so every net is reported and the
+# wanted ones are kept.
 proc dint_routed_lengths {nets file} {
-  set names [lmap net $nets {$net getName}]
-  if {[llength $names] == 0} {
+  set wanted [dict create]
+  foreach net $nets {
+    dict set wanted [$net getName] 1
+  }
+  if {[dict size $wanted] == 0} {
     return [dict create]
   }
-  report_wire_length -net $names -detailed_route -file $file
+  report_wire_length -net * -detailed_route -file $file
   set lengths [dict create]
   set stream [open $file]
   gets $stream
@@ -255,7 +260,9 @@ proc dint_routed_lengths {nets file} {
       close $stream
       error "dint eco: unread line in $file: $line"
     }
-    dict set lengths $name $length
+    if {[dict exists $wanted $name]} {
+      dict set lengths $name $length
+    }
   }
   close $stream
   return $lengths

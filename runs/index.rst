@@ -358,3 +358,14 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 66,315 placed
      - n/a
      - ``route12.rst``
+   * - dr3
+     - 7f296f8 RTL (branch rtl-dr3, not taken)
+     - window alone, block synthesis and placement (place14), bench, coverage and mutants
+     - -0.912 loop at placement (place13: -1.422)
+     - n/a
+     - n/a
+     - not routed
+     - not run
+     - 65,181 synthesized
+     - n/a
+     - ``dr3.rst``
