@@ -102,7 +102,7 @@ The Yosys equivalence of the old and new module (``equiv_make``, ``equiv_simple 
 Block checks
 ------------
 
-Every check below ran on the RTL of commit 7f296f8, whose logic is that of the branch's head. ``signoff run signoff/dint.toml --only lock,design,bench,coverage,mutants -j 2`` passed lock, design (14 of 14), bench (18 of 18), coverage and mutants (2 of 2). The bench figures are unchanged: throughput 800, peak 1000, latency 12 cycles, and 625 couples per 1000 cycles in the window's worst legal entry (``window`` test, rate 0, N 814, R 33, C 148).
+Every check below ran on the RTL with the change (``dr3/dint_asm_win.diff``). ``signoff run signoff/dint.toml --only lock,design,bench,coverage,mutants -j 2`` passed lock, design (14 of 14), bench (18 of 18), coverage and mutants (2 of 2). The bench figures are unchanged: throughput 800, peak 1000, latency 12 cycles, and 625 couples per 1000 cycles in the window's worst legal entry (``window`` test, rate 0, N 814, R 33, C 148).
 
 .. list-table::
    :header-rows: 1
@@ -158,4 +158,4 @@ The change was placed once, with the flow of commit f1f1079 (scan port buffers, 
 Decision
 --------
 
-The change is not taken into the RTL of the head. It gains 0.51 ns on the placed loop and 0.65 ns alone, which is far short of the 1.6 ns that the loop lacks at global routing (-0.61 ns in place12 against the +1.0 ns asked for), and it costs 5,932 cells, a new control mutant that the testbench does not catch, and a proof that did not finish at WIN_DEPTH 8. Its code stays on branch ``rtl-dr3``. The loop's delay is mostly the placed cells' own (12.2 of 13.4 ns on the placed path, half of them buffers that repair puts on the window's long nets), so the next step is physical: the loop's cells kept together, and the clock skew inside it (see ``place13.rst``).
+The change is not taken into the RTL of the head. It gains 0.51 ns on the placed loop and 0.65 ns alone, which is far short of the 1.6 ns that the loop lacks at global routing (-0.61 ns in place12 against the +1.0 ns asked for), and it costs 5,932 cells, a new control mutant that the testbench does not catch, and a proof that did not finish at WIN_DEPTH 8. Its change to ``rtl/dint_asm_win.sv`` is kept as ``dr3/dint_asm_win.diff`` (against commit 3d26822). The loop's delay is mostly the placed cells' own (12.2 of 13.4 ns on the placed path, half of them buffers that repair puts on the window's long nets), so the next step is physical: the loop's cells kept together, and the clock skew inside it (see ``place13.rst``).

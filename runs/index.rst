@@ -359,7 +359,7 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - n/a
      - ``route12.rst``
    * - dr3
-     - 7f296f8 RTL (branch rtl-dr3, not taken)
+     - head RTL with ``dr3/dint_asm_win.diff`` (not taken)
      - window alone, block synthesis and placement (place14), bench, coverage and mutants
      - -0.912 loop at placement (place13: -1.422)
      - n/a
@@ -369,3 +369,47 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 65,181 synthesized
      - n/a
      - ``dr3.rst``
+   * - place13
+     - f1f1079, route12's netlist and floorplan
+     - global routing (stopped at the repair after antenna repair, EST-0104)
+     - -2.44 at global routing after antenna repair (placed, ideal clocks: loop -1.422)
+     - -348.7
+     - not reported
+     - 0
+     - n/a
+     - 127,857 instances with taps
+     - n/a
+     - ``place13.rst``
+   * - place13c
+     - place13's tree, clocks on met3 and met4
+     - global routing (same stop)
+     - -0.88 at global routing after antenna repair
+     - -72.7
+     - not reported
+     - 0
+     - n/a
+     - as place13
+     - n/a
+     - ``place13.rst``
+   * - eco12
+     - abc2423, route12's routed database
+     - ECO routed clean, failed on 7 detours
+     - not measured
+     - n/a
+     - not measured
+     - n/a
+     - 0 router markers
+     - 109 cells changed
+     - n/a
+     - ``eco12.rst``
+   * - handoff12
+     - 90a5356, route12's final database
+     - hand-off views written and read back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``handoff12.rst``

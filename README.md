@@ -4,67 +4,71 @@ DINT is the DVB-RCS2 return-link burst deinterleaver and turbo codeword assemble
 
 ![Routed block, run route12](runs/route12/routing.png)
 
-The block is **not signed off**. Two layouts have been routed clean to GDS and taken through a whole sign-off run (`signoff run signoff/dint.toml`, both modes, ss, tt and ff):
+The block is **not signed off**, and release 1.0 has not been made. The best routed layout is run route12 (`runs/route12.rst`): RTL of commit 1cb7914, flow of commit 5954594, routed clean to GDS and taken through a whole sign-off run (`signoff run signoff/dint.toml`, both modes, ss, tt and ff), which ended `SIGNOFF FAIL` with slack and electrical open. The figures below are route12's unless another run is named. Route12's own clock reports have been run again with the sign-off's extraction, which the project's scripts now use, and with it core_clk insertion at ss also misses its limit.
 
-- Run route12 (`runs/route12.rst`) is the newest: synthesis with every register's encoding kept (`runs/syn11.rst`), the slew-limited core_clk tree (`runs/cts12.rst`) and global routing with full routes after each repair (`runs/grt10.rst`). RTL of commit 1cb7914, flow of commit 5954594, sign-off with the configuration and constraints of the repository's head. The figures below come from it unless another run is named.
-- Run route10 (`runs/route10.rst`) is the first: the same RTL through the flow of commit 09b12b2. Its whole run ended `SIGNOFF FAIL` with six checks failing (slack, electrical, clocks, grid, ir, rtl).
+Since route12, at the head of the repository:
 
-Route12's whole run ended `SIGNOFF FAIL`: 22 checks passed and slack and electrical are open with their rows. The clocks, grid, ir and rtl checks found nothing wrong in the layout and failed only because their route10 rows in `signoff/pending` had nothing left to cover; those rows are now removed. The routing check ended with an error because the kernel stopped its process for memory while a second sign-off run shared the machine; run again alone on the same layout, the routing check passed (`runs/route12.rst`). Its figures are in `runs/signoff.csv`. No ECO stage ran on route12. The ECO stage ran once to the finishing stages, on route10 (round f, `runs/eco10.rst`): it met hold everywhere, but its rerouted nets went round the window and setup fell to -35.9 ns, so it is open.
-
-The RTL was frozen at commit 612677c (`runs/freeze.rst`); one change followed, a shorter couple select in the window (commit 1cb7914, `runs/dr2.rst`). The flow at the head of the repository differs from route12's only in the ECO stage (`flow/eco.tcl`, commits after 4fdf419), which has not run on route12.
+- The ECO stage has bounds (250 changed cells, 1,000 rerouted nets) and a detour check. On route12 (run eco12, `runs/eco12.rst`) it changed 109 cells and routed clean, but seven rerouted window nets went round the window, so the stage failed and nothing from it was taken.
+- The flow buffers every scan port at stitching, holds each macro's read-data registers at its `dout1` pins through global placement, repairs antennas with a ratio margin of 10, routes clocks on met3 and met4, and repairs slew, capacitance and hold once more after antenna repair. These were placed and globally routed in runs place13 and place13c (`runs/place13.rst`), not routed in detail. With clocks on met3 and met4, global routing ended at -0.88 ns after antenna repair, against -2.44 ns with the same tree on met1 to met4.
+- A shorter form of the window's select-and-mark loop (run dr3, `runs/dr3.rst`) gained 0.51 ns at placement for 5,932 more cells and was not taken.
+- The hand-off views of route12 were written and read back (run handoff12, `runs/handoff12.rst`), and `views/` holds its LEF and Liberty models.
 
 ## Targets and results
 
-| Target | Limit | Run route12 | Run route10 |
+| Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Throughput, lowest over bursts | at least 600 couples per 1000 cycles | 800 (workload); 625 in the window's worst legal entry at WIN_DEPTH 8 (bench `window`) | 800 |
-| Peak throughput | 1000 | 1000 | 1000 |
-| Latency, FIFO to first couple | at most 14 core cycles | 12 | 12 |
-| Window model, every legal entry | at least 0.6 couples per cycle | 0.618 at WIN_DEPTH 8, 0.683 at 16 (`runs/model.rst`) | same model |
-| Cells | about 38,000 (ceiling 76,000 placed) | 59,249 synthesized, 66,315 placed (`runs/place11.rst`) | 59,186 synthesized, 66,566 placed |
-| Utilization, outline | 45% at 1.6:1 | 46.6% placed, 49% after routing as the flow reports it; core 3,428.4 x 2,140.6 um, die 3,452.9 x 2,167.1 um (`runs/freeze.rst`) | 46.6% placed, same outline |
-| Setup, func | WNS at least 0 | **-3.082 ns at ss** (208 endpoints, TNS -408.8 ns), +2.802 at tt, +3.474 at ff | **-3.385 ns at ss** (210 endpoints, TNS -475.8 ns) |
-| Setup, shift | WNS at least 0 | +12.738 at ss, +15.335 at tt, +16.435 at ff | met at every corner |
-| Hold, func and shift | at least 0 | **-0.010 ns at ff** (2 endpoints, total -0.011 ns), +0.116 at ss, +0.016 at tt | **-0.324 ns at ss, -0.213 at tt, -0.144 at ff** |
-| core_clk insertion, skew (own report, extracted) | 3.5 ns at ss; 0.6 ns | 3.371 ns at ss; skew **0.767 ns at ss**, 0.349 ns at ff | **4.423 ns**; **1.906 ns at ss**, **0.806 ns at ff** |
-| Lane data-minus-clock spread | 1.5 ns | 0.032 and 0.062 ns at ss, 0.012 and 0.026 ns at ff | 0.045 and 0.043 ns at ss |
-| Lane clock insertion | 2.0 ns | 1.088 and 1.061 ns at ss, 0.443 and 0.421 ns at ff | 1.076 and 1.046 ns at ss |
-| Transmit clock-to-pin spread | 1.0 ns at both corners | 0.505 ns at ss, 0.374 ns at ff | 0.368 ns at ss, 0.137 ns at ff |
-| Clock pin slew (sign-off clocks check) | 150 ps at tt | pass | **353.65 ps**, 13,217 of 14,245 pins over |
-| Slew and capacitance (sign-off) | 1 ns, Liberty limits | **1,216 pins over the slew limit at ss** (193 at tt, 37 at ff), 18 over capacitance | **3,036 pins over at ss**, 23 over capacitance |
-| Global routing overflow | none | 0 (`runs/place12.rst`) | 0 |
-| Detailed routing, antenna | no violation | 0 after 22 iterations and five antenna rounds; antenna check passes | 0; antenna check passes |
-| DRC, LVS | clean | DRC: 236 KLayout rules, no marker; the GDS holds every shape of the database. LVS: pass (11 of 11) | DRC: 236 KLayout rules, no marker. LVS: no open or short |
-| Static IR drop | 3% per rail | 0.91 mV on VDD and 0.88 mV on VSS (0.05%), fed from the met5 pins | **not run** (a cell off the supplies) |
-| Power on the workload | reported | 135.8 mW, func at tt, SRAMs from their Liberty only | 130.4 mW, func at tt |
-| Gate simulation, equivalence, crossings, structure | pass | pass (24 of 24, 6 of 6, 11 of 11, 7 of 7) | pass |
-| rtl check | pass | pass (21 of 43,402 compare points by 20,000 random cycles) | **fail**, recoded state machine |
-| Scan shift, every chain | pass | pass on the final netlist, all eight chains | pass |
-| Four-state after reset | no unknown control output | pass on the final netlist | pass |
-| Coverage | 90% of lines and branches | 99.8% of lines (1,288 of 1,290), 99.4% of branches (509 of 512) | 99.8% of lines, 99.4% of branches |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| Throughput, lowest over bursts | at least 600 couples per 1000 cycles | 800 on the workload; 625 in the window's worst legal entry at WIN_DEPTH 8 (bench `window`) | bench at the head |
+| Peak throughput | 1000 | 1000 | bench at the head |
+| Latency, FIFO to first couple | at most 14 core cycles | 12 | bench at the head |
+| Window model, every legal entry | at least 0.6 couples per cycle | 0.618 at WIN_DEPTH 8, 0.683 at 16 (`runs/model.rst`) | model |
+| Cells | about 38,000 (ceiling 76,000 placed) | 59,249 synthesized, 66,315 placed, well above the estimate and reported as it is | place11, route12 |
+| Die area | at most 7,500,000 um2 | 7,489,210 um2, die 3,454.4 x 2,168.0 um, core 3,429.8 x 2,140.6 um, 46.6% utilization placed | route12 |
+| Setup, func | WNS at least 0 | **-3.082 ns at ss** (208 endpoints, TNS -408.8 ns, the window's select-and-mark loop), +2.802 at tt, +3.474 at ff; output setup +1.752 at ss | route12 |
+| Setup, shift | WNS at least 0 | +12.738 at ss, +15.335 at tt, +16.435 at ff | route12 |
+| Hold, func and shift | at least 0 | **-0.010 ns at ff** (2 endpoints, TNS -0.011 ns), +0.116 at ss, +0.016 at tt | route12 |
+| core_clk insertion (own report, sign-off extraction) | 3.5 ns at ss | **3.631 ns at ss** (3.371 ns with the flow's own extraction), 1.292 ns at ff | route12 |
+| core_clk skew (same) | 0.6 ns | **0.832 ns at ss**, 0.289 ns at ff | route12 |
+| Lane data-minus-clock spread | 1.5 ns | 0.032 and 0.064 ns at ss, 0.010 and 0.022 ns at ff | route12 |
+| Lane clock insertion | 2.0 ns | 1.133 and 1.088 ns at ss, 0.432 and 0.414 ns at ff | route12 |
+| Transmit clock-to-pin spread | 1.0 ns at both corners | 0.501 ns at ss, 0.330 ns at ff | route12 |
+| Clock pin slew (sign-off clocks check) | 150 ps at tt | pass | route12 |
+| Slew and capacitance (sign-off) | 1 ns, Liberty limits | **1,216 pins over the slew limit at ss** (193 at tt, 37 at ff), 18 over capacitance; two macro outputs over their limit at ff; two scan ports without a buffer | route12 |
+| Global routing overflow | none | 0 | route12, place13, place13c |
+| Detailed routing, antenna | no violation | 0 after 22 iterations and five antenna rounds; antenna check passes | route12 |
+| DRC, LVS | clean | DRC: 236 KLayout rules, no marker. LVS: pass (11 of 11) | route12 |
+| Static IR drop | 3% per rail | 0.91 mV on VDD and 0.88 mV on VSS (0.05%), fed from the met5 pins; an estimate, since it rests on the macros' estimated power | route12 |
+| Power on the workload | reported | 135.8 mW, func at tt; the macros' share (90.2 mW) rests on their typical Liberty and the 6 mW a macro set in the sign-off configuration, so it is an estimate | route12 |
+| Gate simulation, equivalence, crossings, structure | pass | pass (24 of 24, 6 of 6, 11 of 11, 7 of 7) | route12 |
+| rtl check | pass | pass | route12 |
+| Scan shift, every chain | pass | pass on the final netlist, all eight chains | route12 |
+| Four-state after reset | no unknown control output | pass on the final netlist | route12 |
+| Hand-off views read back | pass | LEF, two SDC and three Liberty models pass (646 arcs a corner within 1 ps) | handoff12 |
+| Coverage | 90% of lines and branches | 99.8% of lines (1,288 of 1,290), 99.4% of branches (509 of 512) | bench at the head |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; the four survivors are equivalent, with their reasons in `doc/testplan.rst` | bench at the head (route12: 26 of 30, 18 of 20) |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the reference model with its sweep of all 165,529 legal waveform entries, the full RTL, the twelve-run self-checking testbench, constraints for the functional and scan shift modes, and the flow from RTL to GDS with the floorplan, macro placement, pins, fences, power grid, scan flops, eight stitched chains, the designed core_clk tree, the balanced transmit clock and antenna repair. Route12 routes clean and passes DRC, LVS, routing, antenna, crossings, equivalence, rtl, gate simulation, structure, grid, ir, clocks and the bench goals; the scan shift and four-state simulations pass on its final netlist.
+Closed: the specification, the interface with the outcome wherever requests meet (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the test plan (`doc/testplan.rst`), the review table (`doc/design_review.rst`), the reference model with its sweep of all 165,529 legal waveform entries, the full RTL, the twelve-run self-checking testbench with the reset items of the requirements, constraints for the functional and scan shift modes, the flow from RTL to GDS with the floorplan, macro placement, pins, fences, power grid, scan flops, eight stitched chains, the designed core_clk tree, the balanced transmit clock and antenna repair, and the hand-off views with their read-back checks. Route12 routes clean and passes DRC, LVS, routing, antenna, crossings, equivalence, rtl, gate simulation, structure, grid, ir, clocks and the bench goals; the scan shift and four-state simulations pass on its final netlist.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup of the window's select-and-mark loop at ss (DR2), -3.082 ns on route12, and the slew and capacitance misses on the same nets. Nothing repairs slew or capacitance after the antenna repair at global routing rerouted the window's nets; setup was -0.61 ns before that repair and -1.80 ns after it (`runs/place12.rst`). Antenna trials there show the loss grows with the number of diodes: a ratio margin of 10 in place of 30 loses 0.30 ns where 30 loses 0.81 ns. It has not yet been run in the flow.
-- core_clk skew at ss, 0.767 ns against 0.6 ns, between the window's couple flops and u_store0's read-data flops.
-- Two hold endpoints at ff, -0.010 ns, and the two scan ports without a buffer (`scan_in[5]`, `scan_out[2]`), which the ECO stage is meant to mend.
-- The ECO stage (`flow/eco.tcl`). Round f on route10 met hold, but routed its 4,390 changed nets with an incremental global route that ended congested, and they went round the window (`runs/eco10.rst`).
+- Setup of the window's select-and-mark loop at ss (DR2), -3.082 ns on route12. The loop's logic is 8.6 ns; placement adds about 4 ns of loaded cells and buffers, and after routing its worst path has a launching register that drives 350 fF (2.36 ns clock-to-output), 1.5 ns of wires, and a capture clock 0.52 ns early (`runs/place13.rst`).
+- Slew and capacitance on the same window nets, the macro read outputs at ff and the two bare scan ports. The flow's answers to each (electrical repair after antenna repair, registers at the `dout1` pins, scan port buffers at stitching) have run to global routing at most; the repair after antenna repair stopped there with `EST-0104` and has been reworked.
+- core_clk insertion and skew at ss. The window's gated branches were routed on met1 and met2; the flow now keeps clocks on met3 and met4, which has not been routed in detail.
+- Two hold endpoints at ff, -0.010 ns.
+- The ECO stage, whose incremental global route sends a few of its nets round the window (`runs/eco12.rst`).
+- Release 1.0 and a `make signoff` run from a clean checkout, which has not been made in one go. Its stages took, on route12: synthesis 6 min, floorplan 7 min, placement about 45 min, clock tree 16 min, global routing 1 h 53 min, detailed routing with five antenna rounds 3 h 44 min, finishing 10 min, and the sign-off run about 80 min at `-j 8` (its DRC 75 min), about 8 h 20 min in all, over the 5 h aimed at. `.ci/run` took 3,425 s at the last landing (stop 11), against the 20 minutes aimed at.
+
+Weaknesses found by reading and not yet covered: a `TIMEOUT` written lower than an open burst's idle count delays that burst's time-out until the 16-bit count wraps (the packer compares for equality; `doc/interface.rst` forbids the write while a burst is open), and a beat that meets a full lane FIFO is dropped without a count (no assertion or test shows the FIFO cannot fill).
 
 The rows of `signoff/pending` at this commit, verbatim:
 
 | Key | Row |
 | --- | --- |
 | `dint:slack` | run route12: setup at ss in func -3.082 ns, 208 of 31,400 endpoints, TNS -408.8 ns, all in the window's select-and-mark loop (DR2), met at tt and ff and in shift; hold -0.010 ns at ff in func and shift, 2 endpoints (scan data from u_wft/g_entry[1] into g_entry[5]), met at ss and tt (runs/route12.rst) |
-| `dint:electrical` | run route12: 1,216 pins over the 1 ns slew limit at ss (193 at tt, 37 at ff), worst u_asm/u_win/g_couple[0].onehot_q[2]$_DFF_P_/D at 3.87 ns, and 18 outputs over their capacitance limit at ss, worst u_asm/u_win/place30477/X at 731 fF, all window nets that nothing repaired after antenna repair at global routing; at ff the macro outputs u_store7 dout1[3] and u_store5 dout1[0] drive 33.0 and 29.7 fF against 27.6 fF; and scan_in[5] and scan_out[2] meet logic with no buffer between, which the ECO stage adds and which has not run on route12 (runs/route12.rst) |
-| `clock_reports` | run route12 with extracted parasitics: core_clk skew 0.767 ns at ss against 0.6 ns, between the window's couple flops (3.371 ns) and u_store0's read-data flops (2.603 ns); insertion 3.371 ns at ss and skew 0.349 ns at ff are met, and lanes and transmit pass (runs/route12/clocks_ss.txt, clocks_ff.txt) |
-| `eco` | the ECO stage's round f on route10 repaired hold at every corner, but the 4,390 nets it routed again went round the window's full tiles (104 nets over 0.6 pF), and sign-off then measured setup -35.874 ns at ss; its antenna repair was stopped for time, leaving 94 nets over the ratio, and its port buffer left scan_in[5]'s net undriven, fixed in the stage since and not yet run (runs/eco10.rst) |
-
-The placed cell count is well above the planned 38,000, because the waveform table holds per-entry start constants for the latency limit and the other units came out larger than their estimates. The count is reported as it is.
+| `dint:electrical` | run route12: 1,216 pins over the 1 ns slew limit at ss (193 at tt, 37 at ff), worst u_asm/u_win/g_couple[0].onehot_q[2]$_DFF_P_/D at 3.87 ns, and 18 outputs over their capacitance limit at ss, worst u_asm/u_win/place30477/X at 731 fF, all window nets that nothing repaired after antenna repair at global routing; at ff the macro outputs u_store7 dout1[3] and u_store5 dout1[0] drive 33.0 and 29.7 fF against 27.6 fF; and scan_in[5] and scan_out[2] meet logic with no buffer between. The flow now buffers every scan port at stitching and holds the read-data registers at the dout1 pins (runs/place13.rst), neither routed yet; the ECO stage's buffers on route12 came with detours and were not taken (runs/route12.rst, runs/eco12.rst) |
+| `clock_reports` | run route12 with the sign-off's extraction: core_clk insertion 3.631 ns at ss against 3.5 ns and skew 0.832 ns at ss against 0.6 ns, between the window's gated couple flops (3.631 ns) and u_store0's read-data flops (2.799 ns), the gated branches' clock wires routed on met1 and met2 in the window; at ff skew 0.289 ns is met, and lanes and transmit pass at both corners (runs/route12/clocks_ss_signoff_spef.txt, clocks_ff_signoff_spef.txt, runs/place13.rst) |
+| `eco` | run eco12 on route12: 109 changed cells and 256 nets within the stage's bounds, detailed route clean, but 7 rerouted window nets went round (net24691 from 1,177 to 2,919 um), so the stage fails and nothing from it is taken; its guides come from an incremental global route in tiles that route12's own wires fill (runs/eco12.rst) |
 
 The soft channel blockages in `flow/macros.tcl` hold nothing, since the placers of this OpenROAD ignore soft blockages (`runs/grt6.rst`); the channels stayed empty in every placement.
 
@@ -78,8 +82,8 @@ The project needs the `signoff` command, Verilator, Yosys with read_slang, OpenR
 | `make bench` | the twelve bench runs on the RTL through `signoff` |
 | `make -j12 model` | the window sweep at depths 8 to 32 and the storage model |
 | `make place` | ORFS synthesis, floorplan and placement into `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later flow stages, each from the database of the one before; `eco` runs `signoff run --only parasitics` on the routed database and repairs slew, capacitance, setup (misses within 5 ns) and hold from those parasitics (`flow/eco.tcl`; run to the finishing stages once, on route10, `runs/eco10.rst`) |
-| `make scan-shift`, `make four-state`, `make clock-reports` | the own checks on the final layout |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later flow stages, each from the database of the one before; `eco` runs `signoff run --only parasitics` on the routed database and repairs slew, capacitance, setup (misses within 0.5 ns) and hold from those parasitics, within 250 changed cells and 1,000 rerouted nets and without detours (`flow/eco.tcl`, `runs/eco12.rst`) |
+| `make scan-shift`, `make four-state`, `make clock-reports` | the own checks on the final layout; the clock reports take the sign-off's extraction (`make parasitics`) |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF at each corner from the sign-off's extraction, SDC for both modes and the clock reports at ss and ff into `build/handoff`, each LEF, Liberty and SDC read back (`scripts/check_views.sh`) |
 | `make views RESULTS=... PARASITICS=...` | the same from another run's results and sign-off folder, without running the flow |
 | `make signoff` | the whole flow to GDS, `signoff run`, the own checks on the final layout and the hand-off views |
