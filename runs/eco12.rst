@@ -64,3 +64,38 @@ The stage's own timing, from the sign-off SPEF, matched route12's sign-off exact
 All seven detours are nets whose wires the stage removed, so their routes came from the incremental global route, which ran with ``-allow_congestion`` in tiles that route12's own wires fill. Round f on route10 (``eco10.rst``) showed the same effect with 4,390 nets; with 256 it is smaller, and the check now catches it. The stage needs guides for its few nets that do not go round the window, for example from an incremental global route that does not see the window's tiles as full, before it can close anything on route12.
 
 Seen in the log and not yet mended: the padding of the moving cells was not applied to cells named with escaped brackets (``[WARNING STA-0349] instance 'u_asm/u_win/g_couple\\[3\\].onehot_q\\[15\\]$_DFF_P_' not found``), and the resizer estimated the new nets with wire-load models (``EST-0027``), since the SPEF holds only the old ones.
+
+What the rejected result would have given
+-----------------------------------------
+
+To see what the detours cost, the rejected database (``5_4_eco_rejected.odb``, written by the finishing script before it fails) went through the flow's finishing steps and ``signoff run --only parasitics,slack,electrical,structure,antenna,routing``, in a folder of its own. It is not a result of the stage and nothing from it is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - route12
+     - eco12, rejected
+   * - Setup at ss, func (WNS, endpoints, TNS)
+     - -3.082 ns, 208, -408.8 ns
+     - -2.361 ns, 209, -302.6 ns
+   * - Hold, worst of all modes and corners
+     - -0.010 ns at ff, 2 endpoints
+     - +0.021 ns, met everywhere
+   * - Pins over the slew limit at ss / tt / ff
+     - 1,216 / 193 / 37
+     - 455 / 58 / 8
+   * - Outputs over their capacitance limit at ss
+     - 18
+     - 8, worst ``u_pgm/wire37235/X`` at 158.5 fF, a new buffer whose net is one of the seven detours
+   * - ``dout1`` of u_store7 and u_store5 at ff
+     - 33.0 and 29.7 fF
+     - 33.0 and 30.5 fF (the stage does not move registers)
+   * - Scan ports without a buffer
+     - 2
+     - 0
+   * - Routing check, antenna check
+     - pass, pass
+     - pass (6 of 6), fail (2 nets, since the finishing script ran no antenna repair)
+
+The stage's repairs are worth keeping, but the detours put new slew and capacitance misses on the nets that went round, so the check stands.

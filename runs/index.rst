@@ -393,10 +393,10 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - ``place13.rst``
    * - eco12
      - abc2423, route12's routed database
-     - ECO routed clean, failed on 7 detours
-     - not measured
-     - n/a
-     - not measured
+     - ECO routed clean, failed on 7 detours; the rejected result measured by sign-off
+     - -2.361 (rejected result, sign-off)
+     - -302.6
+     - +0.021 (rejected result)
      - n/a
      - 0 router markers
      - 109 cells changed

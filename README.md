@@ -8,7 +8,7 @@ The block is **not signed off**, and release 1.0 has not been made. The best rou
 
 Since route12, at the head of the repository:
 
-- The ECO stage has bounds (250 changed cells, 1,000 rerouted nets) and a detour check. On route12 (run eco12, `runs/eco12.rst`) it changed 109 cells and routed clean, but seven rerouted window nets went round the window, so the stage failed and nothing from it was taken.
+- The ECO stage has bounds (250 changed cells, 1,000 rerouted nets) and a detour check. On route12 (run eco12, `runs/eco12.rst`) it changed 109 cells and routed clean, but seven rerouted window nets went round the window, so the stage failed and nothing from it was taken. Measured for information only, the rejected result met hold everywhere, buffered both scan ports and had setup -2.361 ns at ss, but its detoured nets brought new slew and capacitance misses.
 - The flow buffers every scan port at stitching, holds each macro's read-data registers at its `dout1` pins through global placement, repairs antennas with a ratio margin of 10, routes clocks on met3 and met4, and repairs slew, capacitance and hold once more after antenna repair. These were placed and globally routed in runs place13 and place13c (`runs/place13.rst`), not routed in detail. With clocks on met3 and met4, global routing ended at -0.88 ns after antenna repair, against -2.44 ns with the same tree on met1 to met4.
 - A shorter form of the window's select-and-mark loop (run dr3, `runs/dr3.rst`) gained 0.51 ns at placement for 5,932 more cells and was not taken.
 - The hand-off views of route12 were written and read back (run handoff12, `runs/handoff12.rst`), and `views/` holds its LEF and Liberty models.
