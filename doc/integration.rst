@@ -229,7 +229,7 @@ Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The constrain
 Core clock insertion
 ^^^^^^^^^^^^^^^^^^^^
 
-The neighbouring blocks balance their trees to the ``core_clk`` insertion below, measured by ``scripts/clock_report.tcl`` from the ``core_clk`` pin to every flop and macro clock pin of the final layout, with extracted parasitics and the derates of the constraints. The tree reaches 13,858 flops and 18 macro clock pins. The figures are estimates, because they include the macro clock pins.
+The neighbouring blocks balance their trees to the ``core_clk`` insertion below, measured by ``scripts/clock_report.tcl`` from the ``core_clk`` pin to every flop and macro clock pin of the final layout, with the sign-off's extraction at each corner and the derates of the constraints. The tree reaches 13,858 flops and 18 macro clock pins. The figures are estimates, because they include the macro clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -239,19 +239,19 @@ The neighbouring blocks balance their trees to the ``core_clk`` insertion below,
      - ff
      - Limit
    * - Insertion, latest arrival
-     - 3.371 ns
-     - 1.423 ns
+     - **3.631 ns**
+     - 1.292 ns
      - 3.5 ns at ss
    * - Earliest of the late arrivals
-     - 2.603 ns
-     - 1.073 ns
+     - 2.799 ns
+     - 1.003 ns
      -
    * - Skew
-     - **0.767 ns**
-     - 0.349 ns
+     - **0.832 ns**
+     - 0.289 ns
      - 0.6 ns
 
-At ss the latest pin is ``u_asm/u_win/g_couple[6].onehot_q[33]`` and the earliest is a read-data flop of ``u_store0``. Route12 misses the skew limit at ss, so the neighbours must not take these figures as final.
+At ss the latest pin is ``u_asm/u_win/g_couple[6].onehot_q[33]``, on a couple's gated branch whose clock wires were routed on met1 and met2 inside the window, and the earliest is a read-data flop of ``u_store0``. Route12 misses both the insertion and the skew limit at ss, so the neighbours must not take these figures as final. The flow now keeps clock nets on met3 and met4, which has not yet been routed in detail.
 
 Transmit clock
 ^^^^^^^^^^^^^^
@@ -266,15 +266,15 @@ The 42 transmit outputs are launched on the rising edge of ``core_clk`` from flo
      - ff
      - Limit
    * - ``txclk`` rising at the pin, latest arrival after the falling edge of ``core_clk`` at its pin
-     - 4.908 ns
-     - 2.170 ns
+     - 5.120 ns
+     - 1.998 ns
      -
    * - Clock-to-pin spread across ``tx_*`` and ``txclk``
-     - 0.505 ns
-     - 0.374 ns
+     - 0.501 ns
+     - 0.330 ns
      - 1.0 ns
 
-The data is stable for half a period (6.667 ns) on each side of the ``txclk`` edge when ``core_clk`` has a 50% duty cycle and the pins have no spread. The decoder needs 4.5 ns of setup and 4.5 ns of hold, which leaves 2.167 ns on each side. Route12's spread uses 0.505 ns of that at ss and 0.374 ns at ff. The rest must cover the duty-cycle error of ``core_clk``, which moves the ``txclk`` edge one for one, and any mismatch of the chip's route from the block's pins to the decoder, because the budget is stated at the block's pins.
+The data is stable for half a period (6.667 ns) on each side of the ``txclk`` edge when ``core_clk`` has a 50% duty cycle and the pins have no spread. The decoder needs 4.5 ns of setup and 4.5 ns of hold, which leaves 2.167 ns on each side. Route12's spread uses 0.501 ns of that at ss and 0.330 ns at ff. The rest must cover the duty-cycle error of ``core_clk``, which moves the ``txclk`` edge one for one, and any mismatch of the chip's route from the block's pins to the decoder, because the budget is stated at the block's pins.
 
 ``credit_rtn`` is asynchronous and passes a two-flop synchronizer on ``core_clk``, so it has no timing relation to ``txclk``. The decoder changes it at most once in four ``txclk`` cycles.
 
@@ -293,22 +293,22 @@ Each lane's data is valid at the pins from 4.0 ns before to 4.0 ns after the ris
      - Lane 1, ff
      - Limit
    * - Capture clock insertion
+     - 1.133 ns
      - 1.088 ns
-     - 1.061 ns
-     - 0.443 ns
-     - 0.421 ns
+     - 0.432 ns
+     - 0.414 ns
      - 2.0 ns
    * - Data-minus-clock arrival at the capture flops, late
-     - −0.727 to −0.695 ns
-     - −0.712 to −0.650 ns
-     - −0.315 to −0.303 ns
-     - −0.295 to −0.269 ns
+     - −0.770 to −0.738 ns
+     - −0.735 to −0.671 ns
+     - −0.305 to −0.295 ns
+     - −0.290 to −0.268 ns
      -
    * - Data-minus-clock spread
      - 0.032 ns
-     - 0.062 ns
-     - 0.012 ns
-     - 0.026 ns
+     - 0.064 ns
+     - 0.010 ns
+     - 0.022 ns
      - 1.5 ns
 
 The data path from a lane pin to its capture flop is shorter than the clock path by the amounts in the second row. At ss the capture flops therefore see the data valid from about 4.7 ns before to 3.3 ns after their clock edge.
@@ -440,7 +440,7 @@ The block is reset as in Resets and bring-up before functional use after scan. I
 Hand-off views
 --------------
 
-``make handoff`` writes the views below to ``build/handoff/`` from the final layout of the flow. It copies the clock reports from ``build/clocks/``, so ``make clock-reports`` runs first. No view is edited by hand, and the views stay preliminary until the block signs off.
+``make handoff`` writes the views below to ``build/handoff/`` from the final layout and the sign-off's extraction of it at each corner (``make parasitics``), and then reads each view back (``scripts/check_views.sh``). ``make views RESULTS=... PARASITICS=...`` does the same for another run's results. No view is edited by hand, and the views stay preliminary until the block signs off. The LEF and the three timing models of run route12 are kept in ``views/`` (run record handoff12).
 
 .. list-table::
    :header-rows: 1
@@ -449,22 +449,24 @@ Hand-off views
      - File in ``build/handoff/``
    * - Layout
      - ``dint.gds``
-   * - Abstract, written by ``write_abstract_lef -bloat_occupied_layers``
+   * - Abstract, written by ``write_abstract_lef -bloat_occupied_layers``, with the supply pins on met5
      - ``dint.lef``
-   * - Timing model at ss 100 C 1.60 V, tt 25 C 1.80 V and ff −40 C 1.95 V
+   * - Timing model at ss 100 C 1.60 V, tt 25 C 1.80 V and ff −40 C 1.95 V, functional mode
      - ``dint_ss.lib``, ``dint_tt.lib``, ``dint_ff.lib``
-   * - Netlist with scan, without the cells that have no signal pins
-     - ``dint.v``
-   * - Parasitics
-     - ``dint.spef``
-   * - Constraints, functional and scan shift
+   * - Netlist with scan, without and with supply pins
+     - ``dint.v``, ``dint.pg.v``
+   * - Parasitics at each corner (OpenRCX with the kit's max, nom and min rules)
+     - ``dint_ss.spef``, ``dint_tt.spef``, ``dint_ff.spef``
+   * - Constraints, functional and scan shift, each readable alone
      - ``dint_func.sdc``, ``dint_shift.sdc``
    * - Insertion and skew of ``core_clk``, each lane and the transmit outputs, at ss and ff
      - ``reports/clocks_ss.txt``, ``reports/clocks_ff.txt``
 
-The SPEF is the flow's one extraction, made with the platform's single rule set, and it serves every corner. The constraints are the block's SDC for each mode, written flat by ``write_sdc`` on the final layout.
+Each timing model is written in a session of its own at one corner, from the functional constraints without their driving cells. The models leave out the OCV derates of the constraints, because ``write_timing_model`` sets them aside, so chip timing must derate the block's instance itself. ``txclk`` and the ``tx_*`` outputs are timed from ``core_clk`` in the models, because Liberty cannot describe a clock generated on an output port, and each ``txclk`` edge arc keeps only the transition that the clock makes. ``scan_en`` and ``test_mode`` have no arcs, since they are held at 0 in the functional mode. The arcs through the SRAM macros in every model are estimates.
 
-Each timing model is written in a session of its own at one corner, from the functional constraints without their driving cells. The models leave out the OCV derates of the constraints, because ``write_timing_model`` sets them aside, so chip timing must derate the block's instance itself. ``txclk`` and the ``tx_*`` outputs are timed from ``core_clk`` in the models, because Liberty cannot describe a clock generated on an output port. The arcs through the SRAM macros in every model are estimates.
+The read-back checks compare the LEF with the routed layout (outline, and each pin with its use, direction, layers, sides and shapes), read each SDC alone on ``dint.v`` and fail on any warning, and compare each timing model at its corner with the block's own timing on the same SPEF, for setup and hold at every input and clock-to-output at every output, within 1 ps. On route12 every check passed: 172 of 172 pins, 646 arcs a corner with the largest difference 0.6 ps.
+
+The flow reads two copies of the SRAM views, which the Makefile derives from the kit's files in the build. The Liberty copy drops the 0.04 ns ``max_transition`` of the kit's view on the ``addr0``, ``addr1`` and ``wmask0`` pins, which no HD cell meets on a routed net and which stops repair at the slow corner; the constraints' 1.0 ns limit holds these pins instead. The LEF copy gives every input pin ``ANTENNAGATEAREA 0.06``, under half the smallest input gate area of the HD library (0.126 µm²), because the kit's macro LEFs carry no antenna figures. The kit has only a typical view of the macros (TT, 1.8 V, 25 C), used at every corner, and the constraints derate the macros' delays by 10% at every corner (1.10 late, 0.90 early) on top of the 5% OCV derate. That 10% is a margin set in the constraints, not a characterized figure, so every figure through the macros (their read paths, the core_clk figures that include their clock pins, their output capacitance at ff, the model arcs through them, and the power and IR drop) is an estimate.
 
 Status
 ------
@@ -483,9 +485,9 @@ Route12 was routed clean and taken through a whole sign-off run (``signoff run s
    * - Hold, functional and shift modes at ff
      - −0.010 ns at 2 endpoints, scan data inside ``u_wft``
      - 0 ns
-   * - ``core_clk`` skew at ss
-     - 0.767 ns
-     - 0.6 ns
+   * - ``core_clk`` insertion and skew at ss (own report, sign-off extraction)
+     - 3.631 ns and 0.832 ns
+     - 3.5 ns and 0.6 ns
    * - Slew and capacitance
      - 1,216 pins over the slew limit at ss (193 at tt, 37 at ff) and 18 outputs over their capacitance limit at ss, all on the window's nets, and two SRAM read-data outputs over their capacitance limit at ff
      - 1 ns, Liberty limits
@@ -493,6 +495,6 @@ Route12 was routed clean and taken through a whole sign-off run (``signoff run s
      - none on ``scan_in[5]`` and ``scan_out[2]``
      - one on every port
 
-The run's grid, IR, rtl and clocks checks found nothing wrong in the layout and failed only on outdated rows of ``signoff/pending``, which have since been removed. Its routing check was stopped for memory while a second sign-off run shared the machine, and passed when run again alone on the same layout. The own clock reports, the scan shift simulation through all eight chains and the four-state simulation after reset were run on route12's final layout. The clock report fails on the skew at ss and passes at ff, and both simulations pass.
+The run's grid, IR, rtl and clocks checks found nothing wrong in the layout and failed only on outdated rows of ``signoff/pending``, which have since been removed. Its routing check was stopped for memory while a second sign-off run shared the machine, and passed when run again alone on the same layout. The own clock reports, the scan shift simulation through all eight chains and the four-state simulation after reset were run on route12's final layout. With the sign-off's extraction the clock report fails on insertion and skew at ss and passes at ff, and both simulations pass.
 
-No ECO stage ran on route12. The run records hold no run of ``make handoff`` on route12 and no check of the hand-off views (the LEF, the timing models and the SDC files against the layout, or the block in a chip). The release run has not been made.
+The ECO stage ran on route12 (run eco12) and failed its detour check, so nothing from it is in the layout. The hand-off views of route12 were written and read back (run handoff12); they have not been checked with the block in a chip. The release run has not been made.
