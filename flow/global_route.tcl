@@ -17,11 +17,13 @@ foreach layer {met1 met2 met3 met4} adjustment $adjustments {
 }
 puts "dint global routing adjustments met1 to met4: $adjustments"
 
-# Clock nets may use every signal layer. Held to met3 and met4, they left 776 overflows on met3 and
-# 243 on met4 after layer assignment while met1 stood a third used, and 12 in all without the
-# limit (runs/grt6.rst).
+# Clock nets go on met3 and met4. On met1 and met2, whose wires have over five times the
+# resistance, the window's gated branches came out 0.5 ns late after routing (route12), and with
+# the same clock tree global routing ended at -2.44 ns against -0.88 ns with clocks on met3 and met4,
+# both free of overflow (runs place13 and place13c). At the density of run place6 the same limit
+# had left 1,019 overflows (runs/grt6.rst).
 # GRT_CLOCK_LAYERS (min-max) sets other layers.
-set clock_layers met1-met4
+set clock_layers met3-met4
 if {[info exists ::env(GRT_CLOCK_LAYERS)] && $::env(GRT_CLOCK_LAYERS) ne ""} {
   set clock_layers $::env(GRT_CLOCK_LAYERS)
 }

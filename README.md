@@ -93,6 +93,8 @@ The project needs the `signoff` command, Verilator, Yosys with read_slang, OpenR
 
 `make ci` is the test command of the repository.
 
+The split of the window loop's worst path into clock-to-output, cells, wires and clocks (`flow/loop_split.tcl`) is printed at each step of global routing, and `scripts/loop_report.tcl` prints it for a placed or routed database through the flow's `run` target (`runs/place13.rst`).
+
 ## Repository
 
 | Folder | Contents |
