@@ -82,22 +82,13 @@ repair_antennas -iterations 5 -ratio_margin $::dint_antenna_margin
 legalize_and_route antenna
 report_stage_timing "antenna repair"
 
-# Nothing repaired the nets that the diodes and their new routes changed, and route12 signed off
-# with 1,216 slew misses on them at ss, so slew, capacitance and hold are repaired once more. The
-# resizer stopped on the antenna repair's routes with EST-0104 (inconsistent parasitics state, runs
-# place13 and place13c), so it works on a full route, which drops the jumpers, and the antenna
-# repair then runs again on the final routes.
-route_in_full electrical
-tolerate_maze_stop repair_design_helper
-tolerate_maze_stop {repair_timing_helper -hold}
-route_in_full final
-repair_antennas -iterations 5 -ratio_margin $::dint_antenna_margin
-legalize_and_route final_antenna
-report_stage_timing "electrical repair"
+# Slew and capacitance are repaired before antenna repair only. A repair after it stopped with
+# EST-0104 (inconsistent parasitics state), on the antenna repair's routes and again after a full
+# route (runs place13, place13c and place13d).
 
 puts "dint clock skew at global routing"
-report_clock_skew -setup -clock core_clk -corner slow -digits 3
-report_clock_skew -hold -clock core_clk -corner fast -digits 3
+report_clock_skew -setup -corner slow -digits 3
+report_clock_skew -hold -corner fast -digits 3
 
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

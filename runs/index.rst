@@ -391,6 +391,17 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - as place13
      - n/a
      - ``place13.rst``
+   * - place13d
+     - 55241fd, place13c's tree
+     - global routing (same stop after a full route)
+     - -0.88 at global routing after antenna repair
+     - -72.7
+     - not reported
+     - 0
+     - n/a
+     - as place13
+     - n/a
+     - ``place13.rst``
    * - eco12
      - abc2423, route12's routed database
      - ECO routed clean, failed on 7 detours; the rejected result measured by sign-off

@@ -1,7 +1,7 @@
 Runs place13 and place13c: the window loop at placement and global routing
 ===========================================================================
 
-Run place13 placed route12's synthesized netlist and floorplan again with the flow changes of commit f1f1079: the scan ports buffered at stitching, each macro's read-data registers held at its ``dout1`` pins through global placement, an antenna ratio margin of 10 in place of 30, and slew, capacitance and hold repair after the antenna repair at global routing. Run place13c took place13's clock tree and ran global routing with the clock nets held to met3 and met4. Both ran with six and four threads beside other runs. Neither was routed in detail.
+Run place13 placed route12's synthesized netlist and floorplan again with the flow changes of commit f1f1079: the scan ports buffered at stitching, each macro's read-data registers held at its ``dout1`` pins through global placement, an antenna ratio margin of 10 in place of 30, and slew, capacitance and hold repair after the antenna repair at global routing. Run place13c took place13's clock tree and ran global routing with the clock nets held to met3 and met4, and run place13d repeated place13c with the repair after antenna repair reworked. They ran with six, four and six threads beside other runs. None was routed in detail.
 
 Where the loop's time goes
 --------------------------
@@ -110,7 +110,7 @@ Both runs stopped at the new repair after antenna repair:
     [ERROR EST-0104] inconsistent parasitics state
     Error: global_route.tcl, 121 EST-0104
 
-The resizer cannot work on the routes that the antenna repair and the incremental route after it leave. The repair now runs on a full route (which drops the antenna jumpers), and the antenna repair runs again on the final routes (run place13d, below).
+Run place13d took place13c's tree again with the repair moved onto a full route (the design routed again in full after antenna repair, then repair, a second full route and antenna repair on the final routes). Its figures up to antenna repair equalled place13c's exactly (-1.55, -0.67 and -0.88 ns), and the repair stopped once more with the same error after the full route. OpenROAD raises EST-0104 when nets with invalid parasitics are pending as the resizer starts; which nets the antenna repair leaves so was not found. The step is taken out of the flow; slew and capacitance are repaired before antenna repair only, as in route12, and the slew misses after routing stay open. The end of the stage, with its new ``report_clock_skew`` lines (which stop with ``can't read "clks"`` when given ``-clock``, so they report every clock), was checked on place13d's clock tree database.
 
 Read-data registers and scan ports
 ----------------------------------
@@ -144,7 +144,7 @@ Wall time
      - 12 min 47 s
      - not run
    * - Global routing to the stop
-     - 69 min 55 s (place13c 66 min 20 s, 4 threads)
+     - 69 min 55 s (place13c 66 min 20 s with 4 threads, place13d 71 min 29 s with 6)
      - not run
 
 Not run: detailed routing of either placement, and the extracted clock skew with clocks on met3 and met4.

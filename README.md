@@ -9,7 +9,7 @@ The block is **not signed off**, and release 1.0 has not been made. The best rou
 Since route12, at the head of the repository:
 
 - The ECO stage has bounds (250 changed cells, 1,000 rerouted nets) and a detour check. On route12 (run eco12, `runs/eco12.rst`) it changed 109 cells and routed clean, but seven rerouted window nets went round the window, so the stage failed and nothing from it was taken. Measured for information only, the rejected result met hold everywhere, buffered both scan ports and had setup -2.361 ns at ss, but its detoured nets brought new slew and capacitance misses.
-- The flow buffers every scan port at stitching, holds each macro's read-data registers at its `dout1` pins through global placement, repairs antennas with a ratio margin of 10, routes clocks on met3 and met4, and repairs slew, capacitance and hold once more after antenna repair. These were placed and globally routed in runs place13 and place13c (`runs/place13.rst`), not routed in detail. With clocks on met3 and met4, global routing ended at -0.88 ns after antenna repair, against -2.44 ns with the same tree on met1 to met4.
+- The flow buffers every scan port at stitching, holds each macro's read-data registers at its `dout1` pins through global placement, repairs antennas with a ratio margin of 10 and routes clocks on met3 and met4. These were placed and globally routed in runs place13, place13c and place13d (`runs/place13.rst`), not routed in detail. With clocks on met3 and met4, global routing ended at -0.88 ns after antenna repair, against -2.44 ns with the same tree on met1 to met4. A further repair of slew and capacitance after antenna repair stopped in the resizer with EST-0104 in all three runs and is not in the flow.
 - A shorter form of the window's select-and-mark loop (run dr3, `runs/dr3.rst`) gained 0.51 ns at placement for 5,932 more cells and was not taken.
 - The hand-off views of route12 were written and read back (run handoff12, `runs/handoff12.rst`), and `views/` holds its LEF and Liberty models.
 
@@ -53,7 +53,7 @@ Closed: the specification, the interface with the outcome wherever requests meet
 Open, each with its figure in `signoff/pending`:
 
 - Setup of the window's select-and-mark loop at ss (DR2), -3.082 ns on route12. The loop's logic is 8.6 ns; placement adds about 4 ns of loaded cells and buffers, and after routing its worst path has a launching register that drives 350 fF (2.36 ns clock-to-output), 1.5 ns of wires, and a capture clock 0.52 ns early (`runs/place13.rst`).
-- Slew and capacitance on the same window nets, the macro read outputs at ff and the two bare scan ports. The flow's answers to each (electrical repair after antenna repair, registers at the `dout1` pins, scan port buffers at stitching) have run to global routing at most; the repair after antenna repair stopped there with `EST-0104` and has been reworked.
+- Slew and capacitance on the same window nets, the macro read outputs at ff and the two bare scan ports. The registers at the `dout1` pins and the scan port buffers at stitching have run to global routing; a repair after antenna repair stopped with `EST-0104` and is not in the flow, so nothing yet repairs the window's nets after antenna repair.
 - core_clk insertion and skew at ss. The window's gated branches were routed on met1 and met2; the flow now keeps clocks on met3 and met4, which has not been routed in detail.
 - Two hold endpoints at ff, -0.010 ns.
 - The ECO stage, whose incremental global route sends a few of its nets round the window (`runs/eco12.rst`).
