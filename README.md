@@ -57,7 +57,7 @@ Open, each with its figure in `signoff/pending`:
 - core_clk insertion and skew at ss. The window's gated branches were routed on met1 and met2; the flow now keeps clocks on met3 and met4, which has not been routed in detail.
 - Two hold endpoints at ff, -0.010 ns.
 - The ECO stage, whose incremental global route sends a few of its nets round the window (`runs/eco12.rst`).
-- Release 1.0 and a `make signoff` run from a clean checkout, which has not been made in one go. Its stages took, on route12: synthesis 6 min, floorplan 7 min, placement about 45 min, clock tree 16 min, global routing 1 h 53 min, detailed routing with five antenna rounds 3 h 44 min, finishing 10 min, and the sign-off run about 80 min at `-j 8` (its DRC 75 min), about 8 h 20 min in all, over the 5 h aimed at. `.ci/run` took 3,425 s at the last landing (stop 11), against the 20 minutes aimed at.
+- Release 1.0 and a `make signoff` run from a clean checkout, which has not been made in one go. Its stages took, on route12: synthesis 6 min, floorplan 7 min, placement about 45 min, clock tree 16 min, global routing 1 h 53 min, detailed routing with five antenna rounds 3 h 44 min, finishing 10 min, and the sign-off run about 80 min at `-j 8` (its DRC 75 min), about 8 h 20 min in all, over the 5 h aimed at. `.ci/run` passed on a clean clone of commit 84a909b with an empty HOME in 4,090 s while other runs shared the machine (3,425 s at the last landing), against the 20 minutes aimed at; placement takes most of it.
 
 Weaknesses found by reading and not yet covered: a `TIMEOUT` written lower than an open burst's idle count delays that burst's time-out until the 16-bit count wraps (the packer compares for equality; `doc/interface.rst` forbids the write while a burst is open), and a beat that meets a full lane FIFO is dropped without a count (no assertion or test shows the FIFO cannot fill).
 
