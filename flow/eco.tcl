@@ -19,6 +19,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -instances [get_cells u_asm/u_win/*] -left 0 -right 0
 set_propagated_clock [all_clocks]
 
+# Names with escaped brackets are not found when get_cells takes them as one list (STA-0349 in run
+# eco12), so each is looked up alone.
+proc dint_cells_named {names} {
+  set cells {}
+  foreach name $names {
+    lappend cells {*}[get_cells $name]
+  }
+  return $cells
+}
+
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
 # With a hold margin of 0.05 ns, route12's ECO put 116 hold buffers into the window for two endpoints
 # that missed by 0.010 ns, and its detailed route then stalled on 50 violations.
@@ -70,9 +80,9 @@ global_connect
 set unsupplied [dint_unsupplied $block]
 puts "dint eco: [llength $unsupplied] cells without supply nets after global_connect: $unsupplied"
 if {[llength $unsupplied] > 0} {
-  unset_dont_touch [get_cells $unsupplied]
+  unset_dont_touch [dint_cells_named $unsupplied]
   global_connect
-  set_dont_touch [get_cells $unsupplied]
+  set_dont_touch [dint_cells_named $unsupplied]
   set left [dint_unsupplied $block]
   puts "dint eco: [llength $left] cells still without supply nets: $left"
 }
@@ -187,7 +197,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $moving] > 0} {
-  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+  set_placement_padding -instances [dint_cells_named $moving] -left 1 -right 1
 }
 detailed_placement
 foreach inst $held {

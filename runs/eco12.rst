@@ -63,7 +63,7 @@ The stage's own timing, from the sign-off SPEF, matched route12's sign-off exact
 
 All seven detours are nets whose wires the stage removed, so their routes came from the incremental global route, which ran with ``-allow_congestion`` in tiles that route12's own wires fill. Round f on route10 (``eco10.rst``) showed the same effect with 4,390 nets; with 256 it is smaller, and the check now catches it. The stage needs guides for its few nets that do not go round the window, for example from an incremental global route that does not see the window's tiles as full, before it can close anything on route12.
 
-Seen in the log and not yet mended: the padding of the moving cells was not applied to cells named with escaped brackets (``[WARNING STA-0349] instance 'u_asm/u_win/g_couple\\[3\\].onehot_q\\[15\\]$_DFF_P_' not found``), and the resizer estimated the new nets with wire-load models (``EST-0027``), since the SPEF holds only the old ones.
+Seen in the log: the padding of the moving cells was not applied to cells named with escaped brackets (``[WARNING STA-0349] instance 'u_asm/u_win/g_couple\\[3\\].onehot_q\\[15\\]$_DFF_P_' not found``), because ``get_cells`` given the names as one list found one of seven such names in a test on place13d's database and each alone found all seven; the stage now looks each name up alone. The resizer estimated the new nets with wire-load models (``EST-0027``), since the SPEF holds only the old ones; that is not mended.
 
 What the rejected result would have given
 -----------------------------------------
