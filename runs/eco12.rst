@@ -27,6 +27,9 @@ Rounds
    * - 4, finished
      - ``runs/eco12/resume_routed.tcl`` on round 4's routed database: rerouted nets found by comparing every net's routed length with route12's
      - 614 nets rerouted, 7 detours; the stage fails (below)
+   * - 5
+     - the incremental global route with ``-infinite_cap`` in place of ``-allow_congestion``, so that the guides take the shortest way and the detailed router clears the window's tiles
+     - the same 109 cells and 256 nets and the same DRT-1231 retry; 18,838 violations after iteration 0 (round 4: 4,637), 9,843 after the 1st and 8,866 after the 2nd; stopped for time in the 3rd, about an hour in
 
 Round 4 in figures
 ------------------
@@ -61,7 +64,7 @@ The stage's own timing, from the sign-off SPEF, matched route12's sign-off exact
    * - detours
      - 7, all in the window: ``net24691`` 1,176.9 to 2,919.4 um, ``net24391`` 326.3 to 961.1 um, ``net24302`` 358.3 to 861.5 um, ``net30477`` 549.4 to 988.8 um, ``net29823`` 416.2 to 769.7 um, and the new nets ``net37224`` (636.5 to 1,536.1 um) and ``net37235`` (58.8 to 283.9 um)
 
-All seven detours are nets whose wires the stage removed, so their routes came from the incremental global route, which ran with ``-allow_congestion`` in tiles that route12's own wires fill. Round f on route10 (``eco10.rst``) showed the same effect with 4,390 nets; with 256 it is smaller, and the check now catches it. The stage needs guides for its few nets that do not go round the window, for example from an incremental global route that does not see the window's tiles as full, before it can close anything on route12.
+All seven detours are nets whose wires the stage removed, so their routes came from the incremental global route, which ran with ``-allow_congestion`` in tiles that route12's own wires fill. Round f on route10 (``eco10.rst``) showed the same effect with 4,390 nets; with 256 it is smaller, and the check now catches it. The stage needs guides for its few nets that do not go round the window before it can close anything on route12. Round 5 gave the incremental route infinite capacity, and the shortest guides then left the detailed router four times the violations of round 4 in the window's full tiles, falling slowly; it was stopped for time before any detour check, so whether it would have converged without detours is not known.
 
 Seen in the log: the padding of the moving cells was not applied to cells named with escaped brackets (``[WARNING STA-0349] instance 'u_asm/u_win/g_couple\\[3\\].onehot_q\\[15\\]$_DFF_P_' not found``), because ``get_cells`` given the names as one list found one of seven such names in a test on place13d's database and each alone found all seven; the stage now looks each name up alone. The resizer estimated the new nets with wire-load models (``EST-0027``), since the SPEF holds only the old ones; that is not mended.
 
