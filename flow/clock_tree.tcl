@@ -28,15 +28,23 @@ namespace eval dint {
   variable trunk_reach 250.0
   variable gate_pitch 12.0
 
-  # balancing: slew limits in ns at ss at the sinks and inside the tree, sizes, tolerance and passes
+  # balancing: slew limits in ns at ss at the sinks and inside the tree, sizes, tolerance, passes
+  # and margin below the latest leaf
   variable slew_limit 0.18
   variable inner_slew_limit 0.48
   variable clock_sizes {16 8 4 2 1}
   variable balance_tolerance 0.03
-  variable balance_passes 5
+  variable balance_passes 8
+  variable balance_margin 0.05
 
-  # delay stages and their delay in ns at ss, each driving one clock buffer beside it
-  variable delay_cells {clkbuf_2 0.31 clkdlybuf4s18_2 0.45 clkdlybuf4s25_2 0.60 clkdlybuf4s50_2 1.00}
+  # Delay stages and what each adds below it in ns at ss, driving one clock buffer beside it. A
+  # stage adds less than its own delay, because the buffer behind it then sees a sharp slew
+  # instead of the slew of its old net, which is worth about 0.1 ns at ss. The figures are medians
+  # of stages put in front of 40 groups and leaves each on place13's tree.
+  variable delay_cells {
+    clkbuf_2 0.17 clkbuf_4 0.22 clkdlybuf4s18_2 0.33 clkdlybuf4s15_2 0.36 clkdlybuf4s25_2 0.49
+    clkdlybuf4s50_2 0.91
+  }
 
   proc clock_master {size} {
     return [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
@@ -578,7 +586,8 @@ namespace eval dint {
   }
 
   # The longest delay stage that does not pass want, given the stage that stands there now, if
-  # any. What remains is left to the buffer sizes, which can only slow a subtree.
+  # any. What remains is left to the buffer sizes. A stage that stands can also be taken out, so
+  # that a subtree made late by an earlier pass comes back.
   proc pick_stage {current want} {
     variable delay_cells
     variable balance_tolerance
@@ -587,7 +596,8 @@ namespace eval dint {
     if {abs($want) <= $balance_tolerance} {
       return $best
     }
-    dict for {name delay} $delay_cells {
+    set options [expr {$current eq "" ? $delay_cells : [list {} 0.0 {*}$delay_cells]}]
+    dict for {name delay} $options {
       set change [expr {$delay - $now}]
       if {$change <= $want && ($change > [lindex $best 1] || [lindex $best 1] > $want)} {
         set best [list $name $change]
@@ -628,6 +638,25 @@ namespace eval dint {
     set kind($stage) delay
   }
 
+  proc remove_stage {stage} {
+    variable children
+    variable kind
+    variable parent
+    set inst [lindex $children($stage) 0]
+    set input [$inst findITerm [expr {$kind($inst) eq "gate" ? "CLK" : "A"}]]
+    set above [[$stage findITerm A] getNet]
+    set net [$input getNet]
+    foreach iterm [list $input [$stage findITerm A] [$stage findITerm X]] {
+      $iterm disconnect
+    }
+    $input connect $above
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $stage
+    set up $parent($stage)
+    set children($up) [lmap child $children($up) {expr {$child eq $stage ? $inst : $child}}]
+    unset children($stage) kind($stage)
+  }
+
   # From the top down, a subtree early by more than the shortest delay stage gets one in front,
   # and what remains is taken by the buffer sizes. A stage that stands already is exchanged for a
   # longer or shorter one. Leaves in a fence are left as built, so that the forwarded clock keeps
@@ -645,7 +674,9 @@ namespace eval dint {
     set want [expr {$target - $latest($inst) - $added}]
     if {$kind($inst) eq "delay"} {
       lassign [pick_stage [cell_name $inst] $want] name change
-      if {$name ne [cell_name $inst]} {
+      if {$name eq ""} {
+        lappend plan remove $inst {}
+      } elseif {$name ne [cell_name $inst]} {
         lappend plan size $inst [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
       }
     } elseif {$kind($inst) ne "root" && $kind($parent($inst)) ne "delay"} {
@@ -672,25 +703,35 @@ namespace eval dint {
     }
   }
 
-  # The target is the latest leaf with every buffer at full size.
+  # The target is the latest leaf with every buffer at full size, less a margin, so that a
+  # subtree that a stage makes later than planned still stays within the insertion it had.
   proc balance {roots} {
     variable balance_passes
+    variable balance_margin
     variable children
     variable latest
     variable kind
     variable parent
     variable plan
     set_propagated_clock [get_clocks core_clk]
-    for {set pass 0} {$pass < $balance_passes} {incr pass} {
+    for {set pass 0} {$pass <= $balance_passes} {incr pass} {
+      # New stages stand on the buffers they feed, and at the exit the legalizer moves them tens
+      # of um, which slowed the weaker stages by up to 0.14 ns, so every pass is measured placed.
+      if {$pass > 0} {
+        detailed_placement
+      }
       estimate_parasitics -placement
       array unset latest
       set ends [lmap root $roots {latest_below $root}]
       if {$pass == 0} {
-        set target [tcl::mathfunc::max {*}$ends]
+        set target [expr {[tcl::mathfunc::max {*}$ends] - $balance_margin}]
       }
       set leaves [lmap {inst time} [array get latest] {expr {$kind($inst) eq "leaf" ? $time : [continue]}}]
       puts [format "dint clock: pass %d, leaf outputs from %.3f to %.3f ns" $pass \
         [tcl::mathfunc::min {*}$leaves] [tcl::mathfunc::max {*}$leaves]]
+      if {$pass == $balance_passes} {
+        break
+      }
       array unset parent
       foreach {inst below} [array get children] {
         foreach child $below {
@@ -702,19 +743,22 @@ namespace eval dint {
         plan_below $root $target 0.0
       }
       set inserted 0
+      set removed 0
       set resized 0
       foreach {action inst cell} $plan {
         if {$action eq "insert"} {
           insert_stage $inst $cell
           incr inserted
+        } elseif {$action eq "remove"} {
+          remove_stage $inst
+          incr removed
         } else {
           $inst swapMaster $cell
           incr resized
         }
       }
-      puts "dint clock: pass $pass inserted $inserted delay stages and resized $resized cells"
+      puts "dint clock: pass $pass inserted $inserted delay stages, removed $removed and resized $resized cells"
     }
-    detailed_placement
     global_connect
     estimate_parasitics -placement
   }
