@@ -34,7 +34,7 @@ namespace eval dint {
   variable inner_slew_limit 0.48
   variable clock_sizes {16 8 4 2 1}
   variable balance_tolerance 0.03
-  variable balance_passes 8
+  variable balance_passes 12
   variable balance_margin 0.05
 
   # Delay stages and what each adds below it in ns at ss, driving one clock buffer beside it. A
@@ -741,6 +741,9 @@ namespace eval dint {
       set plan {}
       foreach root $roots {
         plan_below $root $target 0.0
+      }
+      if {![llength $plan]} {
+        break
       }
       set inserted 0
       set removed 0
