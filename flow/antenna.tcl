@@ -17,21 +17,11 @@ proc route_in_full {step} {
   plain_incremental_mode
 }
 
-# An incremental route that ends in congestion (GRT-0116) or stops in the 3D maze (GRT-0183)
-# leaves no usable routes, so the design is routed in full and the antenna jumpers are put in again.
+# After the diodes the cells are legalized and the design is routed again in full, and the jumpers
+# that the full route drops are put in again. An incremental route there sent the moved cells' nets
+# round the window's full tiles: grt13e went from -0.567 to -2.542 ns, one loop net at 0.294 pF.
 proc legalize_and_route {step} {
-  global_route -start_incremental
-  detailed_placement
-  if {![catch {global_route -end_incremental} message]} {
-    return
-  }
-  if {![regexp {GRT-0(116|183)} $message]} {
-    error $message
-  }
-  puts "dint incremental route after $step ended with $message, routing again in full"
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_$step.rpt
-  plain_incremental_mode
+  route_in_full $step
   repair_antennas -iterations 2 -ratio_margin $::dint_antenna_margin -jumper_only
 }
 
@@ -70,6 +60,12 @@ report_stage_timing "repair_design"
 tolerate_maze_stop repair_timing_helper
 route_in_full timing
 report_stage_timing "repair_timing"
+
+# The full route after timing repair lost 0.65 ns against the repair's own estimate (place13d: -0.024
+# ns within repair_timing, -0.669 ns routed), so timing is repaired once more on the routed wires.
+tolerate_maze_stop repair_timing_helper
+route_in_full timing_again
+report_stage_timing "second repair_timing"
 
 # One antenna repair, after the last full route: a full route drops the jumpers of an earlier repair,
 # which left 1,970 violations and a second set of diodes (global-routing trial 4 on place10, runs/grt10.rst).
