@@ -1,0 +1,84 @@
+Runs grt13e and cts15: global routing and the clock tree on place13
+===================================================================
+
+Run grt13e took place13's clock tree database (``place13.rst``) and ran the global-routing stage of commit 87baf38 with one change, a second timing repair after the full route that follows the first. Four threads, 78 minutes. Run cts15 built the clock tree again on place13's placement with a reworked balance. Neither was routed in detail; route15a (below) continues grt13e.
+
+Antenna repair and the incremental route
+----------------------------------------
+
+The loop split (``flow/loop_split.tcl``) after each step, at ss with global-routing parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Loop slack (ns)
+     - WNS / TNS (ns)
+     - Cells, buffers
+     - Launch, capture clock (ns)
+   * - after slew and capacitance repair
+     - -1.545
+     - -1.55 / -251.62
+     - 22, 10
+     - 3.231, 2.727
+   * - after timing repair and a full route
+     - -0.669
+     - -0.67 / -29.18
+     - 23, 11
+     - 3.222, 2.878
+   * - after a second timing repair and a full route
+     - -0.567
+     - -0.57 / -6.59
+     - 22, 11
+     - 3.228, 2.724
+   * - after antenna repair, incremental route
+     - -2.542
+     - -2.54 / -352.20
+     - 22, 10
+     - 3.223, 2.881
+   * - same database, legalized and routed in full, jumpers again (route15a)
+     - -0.357
+     - -0.36 / -3.28
+     - 21, 9
+     - 3.201, 2.729
+
+The second timing repair reached -0.182 ns on its own estimate and -0.567 ns once routed, so each full route still takes back about 0.4 ns of what the repair gains. The antenna repair put in 7,515 diodes in five rounds. After them the flow legalized the cells and routed the moved cells' nets incrementally, and in the window's full tiles those nets went round: on the worst path an ``a22oi_4`` drove 0.294 pF with a 3.1 ns slew, and a ``buf_12`` 0.663 pF. Routed again in full from the same database, the loop came back to -0.357 ns with hold met (+0.05 ns at ff), and 729 antenna violations were left to the detailed router after jumper insertion. The stage now routes in full after antenna repair (``flow/antenna.tcl``, commit 0d6b8e6). The earlier place13c run had lost only 0.21 ns at the same step, so the loss of the incremental route varies from run to run.
+
+Clock skew inside the loop
+--------------------------
+
+What separates the loop from the +0.3 ns that detailed routing waits for is now mostly skew. On every line above the capturing register's clock is 0.3 to 0.5 ns earlier than the launching one. With placement parasitics after the tree, the 96 ``pend_q`` and ``wait2_q`` clocks lie within 3.155 to 3.307 ns; with global-routing parasitics ``g_couple[1].pend_q[5]`` arrives at 2.724 ns against 3.155 ns placed. The estimate takes every clock wire as met3 (2.15e-4 pF/um), and routed on met3 and met4 (met4 1.48e-4 pF/um) the long region wires come out faster.
+
+A trial balanced the tree again on the global routes (the balance of ``flow/clock_tree.tcl`` with global-routing parasitics, the tree read back from its drivers' names, then a full route). The leaf outputs went from 2.817-3.308 to 3.001-3.325 ns, but the loop went from -0.228 to -0.708 ns and the launch-capture gap stayed at 0.30 ns, because leaves early by less than the shortest delay stage are left early. The trial is not in the flow.
+
+Run cts15 worked on that limit at the tree stage. The delay stages' gains were measured in place (placed in front of 40 groups and leaves at ss): a ``clkbuf_2`` stage adds 0.17 ns, not the 0.31 ns of its own delay, because the buffer behind it then sees a sharp slew. The balance now uses the measured gains, legalizes and measures after every pass (the last pass's changes had gone unmeasured, and the finished tree of place13 measured 2.945 to 3.327 ns against the 2.938 to 3.265 ns that its log printed), can take a stage out again, and stops at the first pass that changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, placement parasitics, ss
+     - place13
+     - cts15
+   * - Leaf outputs (ns)
+     - 2.945-3.327
+     - 3.027-3.226
+   * - core_clk insertion / skew (ns), ``scripts/clock_report.tcl``
+     - 3.329 / 0.384
+     - 3.228 / 0.200
+   * - Transmit clock-to-pin spread (ns)
+     - 0.418
+     - 0.354
+   * - Delay stages
+     - 285
+     - 1,155
+   * - Setup after the stage's timing repair (ns)
+     - +0.001
+     - +0.016
+   * - Hold buffers
+     - 170
+     - 31
+   * - Wall time
+     - 12 min 46 s
+     - 17 min 32 s
+
+1,611 of the 2,394 leaves are within 0.1 ns of the latest; the rest are early against their siblings by 0.1 to 0.17 ns, less than the shortest stage. Six region drivers at full size now exceed the 0.48 ns slew that the script holds when it downsizes (worst 0.518 ns, two before at 0.495 ns). The transmit flops' clock comes about 0.5 ns later than in place13, with the spread within its limit. cts15 was not globally routed, so its effect on the loop has not been measured.
