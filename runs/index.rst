@@ -424,3 +424,36 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - n/a
      - n/a
      - ``handoff12.rst``
+   * - grt13e
+     - 87baf38 with a second timing repair, place13's tree
+     - global routing
+     - -2.54 after antenna repair (incremental route)
+     - -352.2
+     - +0.05
+     - 0
+     - n/a
+     - as place13
+     - n/a
+     - ``grt13e.rst``
+   * - route15a (global routing)
+     - 0d6b8e6, grt13e routed again in full
+     - global routing
+     - -0.357
+     - -3.28
+     - +0.05
+     - 0
+     - n/a
+     - as place13
+     - n/a
+     - ``grt13e.rst``
+   * - cts15
+     - 15f82e5, place13's placement
+     - clock tree
+     - +0.016 (placement parasitics)
+     - -17.0 before repair
+     - +0.05
+     - n/a
+     - n/a
+     - as place13
+     - 3,568,398
+     - ``grt13e.rst``
