@@ -450,7 +450,7 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 15f82e5, place13's placement
      - clock tree
      - +0.016 (placement parasitics)
-     - -17.0 before repair
+     - 0.0
      - +0.05
      - n/a
      - n/a
