@@ -82,3 +82,29 @@ Run cts15 worked on that limit at the tree stage. The delay stages' gains were m
      - 17 min 32 s
 
 1,611 of the 2,394 leaves are within 0.1 ns of the latest; the rest are early against their siblings by 0.1 to 0.17 ns, less than the shortest stage. Six region drivers at full size now exceed the 0.48 ns slew that the script holds when it downsizes (worst 0.518 ns, two before at 0.495 ns). The transmit flops' clock comes about 0.5 ns later than in place13, with the spread within its limit. cts15 was not globally routed, so its effect on the loop has not been measured.
+
+Placement without the placer's buffers (place15, not taken)
+-----------------------------------------------------------
+
+Global placement keeps the buffers of its timing-driven repair from an overflow of 0.63 on, before the cells have spread (place13: 7,980 buffers kept), and about half of the loop's cells at global routing are buffers of that kind. Run place15 placed place13's floorplan again with ``GPL_KEEP_OVERFLOW = 0``, so that the timing-driven passes weigh nets only and the placement repair buffers the final placement. It was worse on every count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - place13
+     - place15
+   * - Global placement
+     - 20 min 7 s
+     - 34 min 48 s
+   * - Placement repair
+     - 14 min, 454 buffers
+     - 2 h 35 min, 9,975 buffers in 4,762 nets
+   * - Loop slack placed, ideal clocks (ns)
+     - -1.422
+     - -6.596
+   * - Cells on the loop's worst path, buffers
+     - 26, 14
+     - 44, 32
+
+The placement repair builds buffer chains for slew and capacitance without regard to timing, and the loop's nets got chains of up to eight. Detailed placement also stopped once on a single padding violation left by ``improve_placement`` (DPL-0033) and was run again without it. The setting is not in the flow, and place15 was stopped before its clock tree.
