@@ -108,3 +108,31 @@ Global placement keeps the buffers of its timing-driven repair from an overflow 
      - 44, 32
 
 The placement repair builds buffer chains for slew and capacitance without regard to timing, and the loop's nets got chains of up to eight. Detailed placement also stopped once on a single padding violation left by ``improve_placement`` (DPL-0033) and was run again without it. The setting is not in the flow, and place15 was stopped before its clock tree.
+
+Detailed routing of route15a (stopped)
+--------------------------------------
+
+Route15a's global routes went into detailed routing at 12 threads with one antenna round after it, where the flow has five, so that the run could end within the session. The violations after iterations 0 to 21 were 87,477, 41,746, 39,474, 10,788, 4,255, 2,326, 1,667, 1,344, 1,005, 791, 447, 246, 170, 130, 94, 60, 60, 60, 26, 8, 8 and 0, about as in route12 (88,131 after iteration 0, none after 22 iterations). The detailed route took 2 h 30 min; iterations 10 to 20 took about 8 minutes each. The stop came during the antenna round, before the stage wrote its database, so there is no routed database and no extracted figure. A first attempt at ten threads had reached the same 87,477 violations after iteration 0 and was stopped to change the antenna rounds. The global-routing database (``5_1_grt.odb`` of route15a) is where the next detailed route starts.
+
+Global routing with the cts15 tree (grt15)
+------------------------------------------
+
+Run grt15 took place13's placement through the clock-tree stage of the head (the cts15 balance) and the global-routing stage of the head, at three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, loop slack (ns), launch and capture clock (ns)
+     - grt13e (place13's tree)
+     - grt15 (cts15 tree)
+   * - after slew and capacitance repair
+     - -1.545, 3.231 and 2.727
+     - -1.600, 2.944 and 2.722
+   * - after timing repair
+     - -0.669, 3.222 and 2.878
+     - -1.174, 3.042 and 2.661
+   * - after the second timing repair
+     - -0.567, 3.228 and 2.724
+     - -0.519, 3.036 and 2.661
+
+With the cts15 tree the loop's clocks arrive about 0.2 ns earlier, but the gap between launch and capture inside the loop is still 0.37 ns after timing repair, against 0.50 ns with place13's tree, and the first timing repair ended 0.5 ns worse. The second repair brought both runs to the same level. Antenna repair put in 7,978 diodes in five rounds; the stop came during the full route after them, so grt15 has no figure after antenna repair and no ``5_1_grt.odb``.

@@ -455,5 +455,38 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - n/a
      - n/a
      - as place13
-     - 3,568,398
+     - n/a
+     - ``grt13e.rst``
+   * - route15a (detailed routing)
+     - 0d6b8e6, route15a's global routes, one antenna round
+     - detailed routing, 0 violations after iteration 21; stopped in the antenna round
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - as place13
+     - n/a
+     - ``grt13e.rst``
+   * - place15
+     - 57f30ca with GPL_KEEP_OVERFLOW = 0, not taken
+     - detailed placement
+     - -6.596 placed, ideal clocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,975 buffers from placement repair
+     - n/a
+     - ``grt13e.rst``
+   * - grt15
+     - d792a87, place13's placement
+     - global routing (antenna repair at the stop)
+     - -0.519 after the second timing repair
+     - -19.13
+     - n/a
+     - n/a
+     - n/a
+     - as place13
+     - n/a
      - ``grt13e.rst``
