@@ -481,9 +481,9 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - ``grt13e.rst``
    * - grt15
      - d792a87, place13's placement
-     - global routing (antenna repair at the stop)
-     - -0.519 after the second timing repair
-     - -19.13
+     - global routing, after antenna repair
+     - -0.244
+     - -18.65
      - n/a
      - n/a
      - n/a
