@@ -112,7 +112,7 @@ The placement repair builds buffer chains for slew and capacitance without regar
 Detailed routing of route15a (stopped)
 --------------------------------------
 
-Route15a's global routes went into detailed routing at 12 threads with one antenna round after it, where the flow has five, so that the run could end within the session. The violations after iterations 0 to 21 were 87,477, 41,746, 39,474, 10,788, 4,255, 2,326, 1,667, 1,344, 1,005, 791, 447, 246, 170, 130, 94, 60, 60, 60, 26, 8, 8 and 0, about as in route12 (88,131 after iteration 0, none after 22 iterations). The detailed route took 2 h 30 min; iterations 10 to 20 took about 8 minutes each. The stop came during the antenna round (45,639 violations at 20% of its first iteration), before the stage wrote its database, so there is no routed database and no extracted figure. A first attempt at ten threads had reached the same 87,477 violations after iteration 0 and was stopped to change the antenna rounds. The global-routing database (``5_1_grt.odb`` of route15a) is where the next detailed route starts.
+Route15a's global routes went into detailed routing at 12 threads with one antenna round after it, where the flow has five, so that the run could end within the session. The violations after iterations 0 to 21 were 87,477, 41,746, 39,474, 10,788, 4,255, 2,326, 1,667, 1,344, 1,005, 791, 447, 246, 170, 130, 94, 60, 60, 60, 26, 8, 8 and 0, about as in route12 (88,131 after iteration 0, none after 22 iterations). The detailed route took 2 h 30 min; iterations 10 to 20 took about 8 minutes each. The stop came during the antenna round (45,639 violations at 20% of its first iteration), before the stage wrote its database, so there is no routed database and no extracted figure. A first attempt at ten threads had reached the same 87,477 violations after iteration 0 and was stopped to change the antenna rounds. Grt15's global-routing database, with the head's flow throughout, is the better start for the next detailed route.
 
 Global routing with the cts15 tree (grt15)
 ------------------------------------------
@@ -138,4 +138,4 @@ Run grt15 took place13's placement through the clock-tree stage of the head (the
      - -0.357, 3.201 and 2.729 (route15a)
      - -0.244, 2.975 and 2.676 (TNS -18.65 ns)
 
-With the cts15 tree the loop's clocks arrive about 0.2 ns earlier, but the gap between launch and capture inside the loop is still 0.37 ns after timing repair, against 0.50 ns with place13's tree, and the first timing repair ended 0.5 ns worse. The second repair brought both runs to the same level. Antenna repair put in 7,978 diodes in five rounds, and after the full route that follows them the loop was at -0.244 ns, the best global-routing figure so far, still short of the +0.3 ns at which detailed routing should start. The stage was ending at the stop.
+With the cts15 tree the loop's clocks arrive about 0.2 ns earlier, but the gap between launch and capture inside the loop is still 0.37 ns after timing repair, against 0.50 ns with place13's tree, and the first timing repair ended 0.5 ns worse. The second repair brought both runs to the same level. Antenna repair put in 7,978 diodes in five rounds, and after the full route that follows them the loop was at -0.244 ns, the best global-routing figure so far, still short of the +0.3 ns at which detailed routing should start. The stage took 1 h 51 min at three threads (clock tree 17 min 32 s before it) and wrote its database.
