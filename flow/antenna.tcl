@@ -67,16 +67,25 @@ tolerate_maze_stop repair_timing_helper
 route_in_full timing_again
 report_stage_timing "second repair_timing"
 
-# One antenna repair, after the last full route: a full route drops the jumpers of an earlier repair,
+# Antenna repair after the last full route: a full route drops the jumpers of an earlier repair,
 # which left 1,970 violations and a second set of diodes (global-routing trial 4 on place10, runs/grt10.rst).
 # A margin of 30 put 10,432 diodes into the window and lost 0.81 ns there once legalized and routed,
-# and 10 put 5,982 and lost 0.30 ns (runs/place12.rst). The detailed router's own repair takes the rest.
+# and 10 put 5,982 and lost 0.30 ns (runs/place12.rst).
 # The diodes land beside window cells inside their padding (DPL-0011 in run place9), so the cells
 # are legalized again and the nets of whatever moved are routed again.
 set ::dint_antenna_margin 10
 repair_antennas -iterations 5 -ratio_margin $::dint_antenna_margin
 legalize_and_route antenna
 report_stage_timing "antenna repair"
+
+# The full route after the diodes moves routes and drops the jumpers, and the jumpers put back leave
+# violations that need diodes (775 in run grt17). Left to the detailed router, each of its antenna
+# rounds put diodes into routed tiles and routed again from tens of thousands of violations (route16:
+# 1,728 diodes, then 45,848 violations and 84 min). Diodes on the final global routes, with the global
+# router's own incremental route of their nets, cleared them in 4 min at no loss (trial grt17a: 775
+# to 0 violations, 2,379 diodes, setup -0.290 to -0.280 ns, runs/grt17a.rst).
+repair_antennas -iterations 5 -ratio_margin $::dint_antenna_margin
+report_stage_timing "final antenna repair"
 
 # Slew and capacitance are repaired before antenna repair only. A repair after it stopped with
 # EST-0104 (inconsistent parasitics state), on the antenna repair's routes and again after a full

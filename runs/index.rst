@@ -512,6 +512,17 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - as place13
      - n/a
      - ``skew17.rst``
+   * - grt17a
+     - 8a501a5, grt17's global routes
+     - global routing, antenna repair with diodes on the final routes (trial, now in the stage)
+     - -0.280
+     - -3.37
+     - +0.045
+     - n/a
+     - n/a
+     - as place13
+     - n/a
+     - ``grt17a.rst``
    * - route16
      - d792a87, grt15's global routes
      - detailed routing, 0 violations after iteration 21; stopped in the second antenna round
