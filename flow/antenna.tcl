@@ -87,6 +87,12 @@ report_stage_timing "antenna repair"
 repair_antennas -iterations 5 -ratio_margin $::dint_antenna_margin
 report_stage_timing "final antenna repair"
 
+# Those diodes can stand in the window's padding, which only kept routing room, and the placement
+# check below then stopped the stage (DPL-0033 in run clk18). Legalizing them again needs an
+# incremental route, which stopped with GRT-0183 (trial grt18l), so the padding is dropped here, as
+# the ECO stage does.
+set_placement_padding -instances [get_cells u_asm/u_win/*] -left 0 -right 0
+
 # Slew and capacitance are repaired before antenna repair only. A repair after it stopped with
 # EST-0104 (inconsistent parasitics state), on the antenna repair's routes and again after a full
 # route (runs place13, place13c and place13d).

@@ -534,3 +534,36 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - as place13
      - n/a
      - ``route16.rst``
+   * - clk18
+     - 14273b0 with a root shared by the window's gated and ungated registers, place13's placement
+     - global routing, stopped at the final placement check (DPL-0033, padding)
+     - -1.209
+     - -41.59
+     - +0.04
+     - n/a
+     - n/a
+     - as place13
+     - n/a
+     - ``clk18.rst``
+   * - grt18l
+     - 14273b0, clk18b's global routes
+     - the global-routing stage's final placement check, padding dropped after the final diodes (trial)
+     - -1.209
+     - -41.59
+     - +0.04
+     - n/a
+     - n/a
+     - as place13
+     - n/a
+     - ``grt18l.rst``
+   * - route18
+     - 14273b0, grt17a's global routes
+     - detailed routing, 0 violations after 28 iterations; figures from the sign-off's extraction before the antenna round
+     - -1.113
+     - -112.8
+     - +0.011
+     - 0
+     - 0
+     - as place13
+     - n/a
+     - ``route18.rst``
