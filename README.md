@@ -6,6 +6,8 @@ DINT is the DVB-RCS2 return-link burst deinterleaver and turbo codeword assemble
 
 The block is **not signed off**, and release 1.0 has not been made. The best routed layout is run route12 (`runs/route12.rst`): RTL of commit 1cb7914, flow of commit 5954594, routed clean to GDS and taken through a whole sign-off run (`signoff run signoff/dint.toml`, both modes, ss, tt and ff), which ended `SIGNOFF FAIL` with slack and electrical open. The figures below are route12's unless another run is named. Route12's own clock reports have been run again with the sign-off's extraction, which the project's scripts now use, and with it core_clk insertion at ss also misses its limit.
 
+The newest routed layout is run route18 (`runs/route18.rst`): grt17a's global routes, with the flow of the head, routed in detail to no violation at 12 threads. The sign-off's extraction, slack and electrical checks ran on its first detailed route, before its antenna round: setup -1.113 ns at ss in func (198 endpoints, TNS -112.8 ns, the worst in the window's loop), hold met in both modes at every corner (+0.011 ns at ff), 643 slew misses at ss and one capacitance miss, and the macro outputs at ff and the scan port buffers now pass. Its antenna round, fill, DRC, LVS and the whole sign-off run have not finished, so route12 stays the layout with a whole sign-off run.
+
 Since route12, at the head of the repository:
 
 - The ECO stage has bounds (250 changed cells, 1,000 rerouted nets) and a detour check. On route12 (run eco12, `runs/eco12.rst`) it changed 109 cells and routed clean, but seven rerouted window nets went round the window, so the stage failed and nothing from it was taken. Measured for information only, the rejected result met hold everywhere, buffered both scan ports and had setup -2.361 ns at ss, but its detoured nets brought new slew and capacitance misses.
@@ -16,6 +18,8 @@ Since route12, at the head of the repository:
 - Run route16 took grt15's global routes into detailed routing at 12 threads: no violation after 22 iterations in 2 h 29 min, then 662 antenna violations. The first antenna round put in 1,728 diodes, and its route started again from 45,848 violations and took 1 h 24 min. The second (78 violations, 202 diodes) was stopped after 1 h 16 min at 88 violations, before the stage wrote a database, so route16 has no extracted figure (`runs/route16.rst`). The antenna rounds after detailed routing, not the first route, now decide the route stage's time.
 - Run place15, a placement without the global placer's buffers, took 2 h 35 min of placement repair and left the loop at -6.596 ns placed, and was not taken.
 - A shorter form of the window's select-and-mark loop (run dr3, `runs/dr3.rst`) gained 0.51 ns at placement for 5,932 more cells and was not taken.
+- Global routing ends with diodes on its final routes, with the global router's own incremental route of their nets (trial grt17a, `runs/grt17a.rst`): grt17's 775 antenna violations went to none with 2,379 diodes in 4 minutes, and setup went from -0.290 to -0.280 ns. Detailed routing of grt17a (route18) then found 265 violating nets where route16 found 662, and its first antenna round put in 484 diodes instead of 1,728, but the round, which routes again from about 21,000 violations, remains.
+- On route18's first detailed route the loop is at -1.113 ns against -0.280 ns at global routing, and nearly all of the loss is in its cells, which drive heavier loads than repair saw. The window's nets come out 15% heavier than the global-routing estimate, one in twenty by 39% or more, while the rest of the block matches it within 0.3% (`runs/route18.rst`).
 - The hand-off views of route12 were written and read back (run handoff12, `runs/handoff12.rst`), and `views/` holds its LEF and Liberty models.
 
 ## Targets and results
@@ -28,16 +32,16 @@ Since route12, at the head of the repository:
 | Window model, every legal entry | at least 0.6 couples per cycle | 0.618 at WIN_DEPTH 8, 0.683 at 16 (`runs/model.rst`) | model |
 | Cells | about 38,000 (ceiling 76,000 placed) | 59,249 synthesized, 66,315 placed, well above the estimate and reported as it is | place11, route12 |
 | Die area | at most 7,500,000 um2 | 7,489,210 um2, die 3,454.4 x 2,168.0 um, core 3,429.8 x 2,140.6 um, 46.6% utilization placed | route12 |
-| Setup, func | WNS at least 0 | **-3.082 ns at ss** (208 endpoints, TNS -408.8 ns, the window's select-and-mark loop), +2.802 at tt, +3.474 at ff; output setup +1.752 at ss | route12 |
-| Setup, shift | WNS at least 0 | +12.738 at ss, +15.335 at tt, +16.435 at ff | route12 |
-| Hold, func and shift | at least 0 | **-0.010 ns at ff** (2 endpoints, TNS -0.011 ns), +0.116 at ss, +0.016 at tt | route12 |
+| Setup, func | WNS at least 0 | **-1.113 ns at ss** (198 endpoints, TNS -112.8 ns, the worst in the window's select-and-mark loop), +1.620 at tt and +1.716 at ff (output setup), before the antenna round; route12: -3.082 ns at ss, 208 endpoints, TNS -408.8 ns | route18, route12 |
+| Setup, shift | WNS at least 0 | +17.228 at ss, +17.980 at tt, +18.175 at ff (route12: +12.738, +15.335, +16.435) | route18, route12 |
+| Hold, func and shift | at least 0 | +0.011 ns at ff, +0.074 at tt, +0.318 at ss in func, before the antenna round; route12: **-0.010 ns at ff** (2 endpoints) | route18, route12 |
 | core_clk insertion (own report, sign-off extraction) | 3.5 ns at ss | **3.631 ns at ss** (3.371 ns with the flow's own extraction), 1.292 ns at ff | route12 |
 | core_clk skew (same) | 0.6 ns | **0.832 ns at ss**, 0.289 ns at ff | route12 |
 | Lane data-minus-clock spread | 1.5 ns | 0.032 and 0.064 ns at ss, 0.010 and 0.022 ns at ff | route12 |
 | Lane clock insertion | 2.0 ns | 1.133 and 1.088 ns at ss, 0.432 and 0.414 ns at ff | route12 |
 | Transmit clock-to-pin spread | 1.0 ns at both corners | 0.501 ns at ss, 0.330 ns at ff | route12 |
 | Clock pin slew (sign-off clocks check) | 150 ps at tt | pass | route12 |
-| Slew and capacitance (sign-off) | 1 ns, Liberty limits | **1,216 pins over the slew limit at ss** (193 at tt, 37 at ff), 18 over capacitance; two macro outputs over their limit at ff; two scan ports without a buffer | route12 |
+| Slew and capacitance (sign-off) | 1 ns, Liberty limits | **643 pins over the slew limit at ss** (34 at tt, 4 at ff), 1 over capacitance at ss; macro outputs at ff and port buffers pass; route12: 1,216 slew and 18 capacitance misses, two macro outputs at ff, two bare scan ports | route18, route12 |
 | Global routing overflow | none | 0 | route12, place13, place13c |
 | Detailed routing, antenna | no violation | 0 after 22 iterations and five antenna rounds; antenna check passes | route12 |
 | DRC, LVS | clean | DRC: 236 KLayout rules, no marker. LVS: pass (11 of 11) | route12 |
@@ -57,12 +61,12 @@ Closed: the specification, the interface with the outcome wherever requests meet
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup of the window's select-and-mark loop at ss (DR2), -3.082 ns on route12. The loop's logic is 8.6 ns; placement adds about 4 ns of loaded cells and buffers, and after routing its worst path has a launching register that drives 350 fF (2.36 ns clock-to-output), 1.5 ns of wires, and a capture clock 0.52 ns early (`runs/place13.rst`). With the current clock-tree and global-routing stages the block is at -0.290 ns after antenna repair (grt17, `runs/skew17.rst`), short of the +0.3 ns at which detailed routing should start. About 0.28 ns of the loop's launch-capture gap is derate on the clock paths that the gated and ungated couple registers do not share.
-- Slew and capacitance on the same window nets, the macro read outputs at ff and the two bare scan ports. The registers at the `dout1` pins and the scan port buffers at stitching have run to global routing; a repair after antenna repair stopped with `EST-0104` and is not in the flow, so nothing yet repairs the window's nets after antenna repair.
+- Setup of the window's select-and-mark loop at ss (DR2): -1.113 ns on route18's first detailed route (route12: -3.082 ns). Global routing of the same database was at -0.280 ns (grt17a), short of the +0.3 ns at which detailed routing should start, and routing then cost the loop 0.83 ns, nearly all in cells that drive the window's routed nets, which come out 15% heavier than the global-routing estimate (`runs/route18.rst`). The loop's logic is 8.6 ns, and placement adds about 4 ns of loaded cells and buffers (`runs/place13.rst`). A clock root shared by the window's gated and ungated registers gave the worst pair 0.107 ns of pessimism back but left global routing at -1.209 ns and was not taken (`runs/clk18.rst`).
+- Slew and capacitance: 643 slew misses and one capacitance miss at ss on route18's first detailed route, on window cells, antenna diodes, SRAM macro inputs and some `u_pgm` and `u_tx` pins. A repair after antenna repair at global routing stopped with `EST-0104` and is not in the flow. The ECO stage, tried on the same database (route18e), changed 55 cells and 175 nets for them. The macro read outputs at ff and the scan port buffers now pass.
 - core_clk insertion and skew at ss. The window's gated branches were routed on met1 and met2; the flow now keeps clocks on met3 and met4, and the reworked balance (cts15) halves the tree's skew with placement parasitics. On grt17's global-routing estimate the clock report passes every item (core_clk insertion 3.094 ns and skew 0.446 ns at ss, 1.255 and 0.185 ns at ff, `runs/skew17.rst`), but no routed layout of the current flow has been extracted.
-- Two hold endpoints at ff, -0.010 ns.
+- Hold, met on route18's first detailed route (+0.011 ns at ff) but not yet on a finished layout (route12: -0.010 ns at ff).
 - The ECO stage, whose incremental global route sends a few of its nets round the window (`runs/eco12.rst`).
-- Release 1.0 and a `make signoff` run from a clean checkout, which has not been made in one go. Its stages took, on route12: synthesis 6 min, floorplan 7 min, placement about 45 min, clock tree 16 min, global routing 1 h 53 min, detailed routing with five antenna rounds 3 h 44 min (route16, with the current flow: 2 h 29 min and then 1 h 24 min for the first antenna round alone), finishing 10 min, and the sign-off run about 80 min at `-j 8` (its DRC 75 min), about 8 h 20 min in all, over the 5 h aimed at. `.ci/run` passed on a clean clone of commit 4932eec with an empty HOME in 3,303 s, with the function checks running beside the flow while other runs shared the machine (4,090 s in sequence at 84a909b), against the 20 minutes aimed at. Global placement and placement repair take 70% of it, and the placement check needs the legal placement (`runs/ci17.rst`).
+- Release 1.0 and a `make signoff` run from a clean checkout, which has not been made in one go. Its stages took, on route12: synthesis 6 min, floorplan 7 min, placement about 45 min, clock tree 16 min, global routing 1 h 53 min, detailed routing with five antenna rounds 3 h 44 min (route16: 2 h 29 min and then 1 h 24 min for the first antenna round alone; route18, with the diodes at global routing: 3 h 5 min for the first route, whose antenna round routed again from 21,486 violations), finishing 10 min, and the sign-off run about 80 min at `-j 8` (its DRC 75 min), about 8 h 20 min in all, over the 5 h aimed at. `.ci/run` passed on a clean clone of commit 4932eec with an empty HOME in 3,303 s, with the function checks running beside the flow while other runs shared the machine (4,090 s in sequence at 84a909b), against the 20 minutes aimed at. Global placement and placement repair take 70% of it, and the placement check needs the legal placement (`runs/ci17.rst`).
 
 Weaknesses found by reading and not yet covered: a `TIMEOUT` written lower than an open burst's idle count delays that burst's time-out until the 16-bit count wraps (the packer compares for equality; `doc/interface.rst` forbids the write while a burst is open), and a beat that meets a full lane FIFO is dropped without a count (no assertion or test shows the FIFO cannot fill).
 
@@ -70,8 +74,8 @@ The rows of `signoff/pending` at this commit, verbatim:
 
 | Key | Row |
 | --- | --- |
-| `dint:slack` | run route12: setup at ss in func -3.082 ns, 208 of 31,400 endpoints, TNS -408.8 ns, all in the window's select-and-mark loop (DR2), met at tt and ff and in shift; hold -0.010 ns at ff in func and shift, 2 endpoints (scan data from u_wft/g_entry[1] into g_entry[5]), met at ss and tt (runs/route12.rst) |
-| `dint:electrical` | run route12: 1,216 pins over the 1 ns slew limit at ss (193 at tt, 37 at ff), worst u_asm/u_win/g_couple[0].onehot_q[2]$_DFF_P_/D at 3.87 ns, and 18 outputs over their capacitance limit at ss, worst u_asm/u_win/place30477/X at 731 fF, all window nets that nothing repaired after antenna repair at global routing; at ff the macro outputs u_store7 dout1[3] and u_store5 dout1[0] drive 33.0 and 29.7 fF against 27.6 fF; and scan_in[5] and scan_out[2] meet logic with no buffer between. The flow now buffers every scan port at stitching and holds the read-data registers at the dout1 pins (runs/place13.rst), neither routed yet; the ECO stage's buffers on route12 came with detours and were not taken (runs/route12.rst, runs/eco12.rst) |
+| `dint:slack` | run route18, its first detailed route before the antenna round, with the sign-off's extraction: setup at ss in func -1.113 ns, 198 of 31,387 endpoints, TNS -112.8 ns, the worst in the window's select-and-mark loop (DR2), whose routed nets come out 15% heavier than the global-routing estimate that timing repair sized them for (the rest of the block within 0.3%); met at tt and ff and in shift; hold met in both modes at every corner, +0.011 ns at ff (runs/route18.rst). Route12, the last whole sign-off run: setup -3.082 ns, hold -0.010 ns at ff (runs/route12.rst) |
+| `dint:electrical` | run route18, its first detailed route before the antenna round: 643 pins over the 1 ns slew limit at ss (34 at tt, 4 at ff), worst u_asm/u_win/_32887_/B1 and the antenna diode on its net at 2.514 ns, and u_asm/u_win/place27513/X over its capacitance limit at ss (325 fF against 199 fF), on window cells (212 pins of the report), antenna diodes (381), SRAM macro inputs (162, among them addr0 of every macro) and u_pgm and u_tx (41); nothing repairs slew after antenna repair at global routing (EST-0104); the macro outputs at ff and the port buffers pass (runs/route18.rst). Route12: 1,216 slew and 18 capacitance misses at ss, two macro outputs at ff, two bare scan ports (runs/route12.rst) |
 | `clock_reports` | run route12 with the sign-off's extraction: core_clk insertion 3.631 ns at ss against 3.5 ns and skew 0.832 ns at ss against 0.6 ns, between the window's gated couple flops (3.631 ns) and u_store0's read-data flops (2.799 ns), the gated branches' clock wires routed on met1 and met2 in the window; at ff skew 0.289 ns is met, and lanes and transmit pass at both corners (runs/route12/clocks_ss_signoff_spef.txt, clocks_ff_signoff_spef.txt, runs/place13.rst) |
 | `eco` | run eco12 on route12: 109 changed cells and 256 nets within the stage's bounds, detailed route clean, but 7 rerouted window nets went round (net24691 from 1,177 to 2,919 um), so the stage fails and nothing from it is taken; its guides come from an incremental global route in tiles that route12's own wires fill (runs/eco12.rst) |
 
