@@ -567,3 +567,14 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - as place13
      - n/a
      - ``route18.rst``
+   * - route18e
+     - 14273b0, route18's first detailed route
+     - ECO stage: 55 cells and 175 nets, routed clean, failed on 11 detours; nothing taken
+     - -1.113
+     - -112.8
+     - +0.011
+     - n/a
+     - 0
+     - as place13
+     - n/a
+     - ``route18.rst``

@@ -132,7 +132,23 @@ On place13's placement (``route18/window_classes.tcl``), each window cell is cla
 
 So 14,240 cells (117,000 um2) feed the loop's endpoints, of which 8,864 also feed other registers, and 8,074 cells (110,700 um2, mostly the capture muxes) feed only the data and address registers. The cone of the same registers, with its source registers (``route18/loop_cone.tcl``, 15,563 cells), spans 1,350 um of the channel's length and 310 um of its height (5th to 95th percentile of cell positions), against 1,980 by 510 um for the whole window.
 
+ECO trial route18e
+------------------
+
+The ECO stage (``flow/eco.tcl`` of 14273b0) was run on the first route after the fill stage, with the SPEF of the sign-off's extraction above, at three threads beside the antenna round::
+
+   dint eco before: worst setup -1.113 ns, worst hold 0.011 ns, 643 slew and 1 capacitance misses
+   dint eco: setup miss -1.113 ns is deeper than the ECO limit of 0.50 ns and is left alone
+   dint eco: 55 changed cells, 175 nets to route again (bounds 250 and 1000)
+   dint eco: longest rerouted net before u_asm/u_win/net19912, 2378.5 um
+   dint eco: longest rerouted net after u_asm/u_win/net22103, 3358.0 um
+   dint eco: detour on u_asm/u_win/net22383, 3296.8 um against 530.7 um
+   dint eco: detour on u_asm/u_win/net22103, 3358.0 um against 788.1 um
+   Error: eco.tcl, 365 dint eco: 11 rerouted nets went round, see 5_4_eco_routed.odb
+
+The repair of slew and capacitance stayed well inside the stage's bounds, and its detailed route reached no violation after 16 iterations, but 11 of the 175 rerouted window nets went round, up to 6.2 times their length before, so the stage failed as it must and nothing was taken. This is eco12's failure again on a new layout: the changed nets are routed again through the window's full tiles, which the first route's own wires fill. Timing after the ECO was not measured.
+
 Not run
 -------
 
-The ECO stage, fill and finishing, the whole sign-off run (DRC, LVS, routing, antenna, grid, IR, power) and the own scripts (clock reports, scan shift, four-state) on route18, which depend on the route stage's end.
+Fill and finishing of the routed database, the whole sign-off run (DRC, LVS, routing, antenna, grid, IR, power) and the own scripts (clock reports, scan shift, four-state) on route18, which depend on the route stage's end.

@@ -6,7 +6,7 @@ DINT is the DVB-RCS2 return-link burst deinterleaver and turbo codeword assemble
 
 The block is **not signed off**, and release 1.0 has not been made. The best routed layout is run route12 (`runs/route12.rst`): RTL of commit 1cb7914, flow of commit 5954594, routed clean to GDS and taken through a whole sign-off run (`signoff run signoff/dint.toml`, both modes, ss, tt and ff), which ended `SIGNOFF FAIL` with slack and electrical open. The figures below are route12's unless another run is named. Route12's own clock reports have been run again with the sign-off's extraction, which the project's scripts now use, and with it core_clk insertion at ss also misses its limit.
 
-The newest routed layout is run route18 (`runs/route18.rst`): grt17a's global routes, with the flow of the head, routed in detail to no violation at 12 threads. The sign-off's extraction, slack and electrical checks ran on its first detailed route, before its antenna round: setup -1.113 ns at ss in func (198 endpoints, TNS -112.8 ns, the worst in the window's loop), hold met in both modes at every corner (+0.011 ns at ff), 643 slew misses at ss and one capacitance miss, and the macro outputs at ff and the scan port buffers now pass. Its antenna round, fill, DRC, LVS and the whole sign-off run have not finished, so route12 stays the layout with a whole sign-off run.
+The newest routed layout is run route18 (`runs/route18.rst`): grt17a's global routes, with the flow of commit 14273b0, routed in detail to no violation at 12 threads. The sign-off's extraction, slack and electrical checks ran on its first detailed route, before its antenna round: setup -1.113 ns at ss in func (198 endpoints, TNS -112.8 ns, the worst in the window's loop), hold met in both modes at every corner (+0.011 ns at ff), 643 slew misses at ss and one capacitance miss, and the macro outputs at ff and the scan port buffers now pass. Its antenna round, fill, DRC, LVS and the whole sign-off run have not finished, so route12 stays the layout with a whole sign-off run.
 
 Since route12, at the head of the repository:
 
@@ -62,10 +62,10 @@ Closed: the specification, the interface with the outcome wherever requests meet
 Open, each with its figure in `signoff/pending`:
 
 - Setup of the window's select-and-mark loop at ss (DR2): -1.113 ns on route18's first detailed route (route12: -3.082 ns). Global routing of the same database was at -0.280 ns (grt17a), short of the +0.3 ns at which detailed routing should start, and routing then cost the loop 0.83 ns, nearly all in cells that drive the window's routed nets, which come out 15% heavier than the global-routing estimate (`runs/route18.rst`). The loop's logic is 8.6 ns, and placement adds about 4 ns of loaded cells and buffers (`runs/place13.rst`). A clock root shared by the window's gated and ungated registers gave the worst pair 0.107 ns of pessimism back but left global routing at -1.209 ns and was not taken (`runs/clk18.rst`).
-- Slew and capacitance: 643 slew misses and one capacitance miss at ss on route18's first detailed route, on window cells, antenna diodes, SRAM macro inputs and some `u_pgm` and `u_tx` pins. A repair after antenna repair at global routing stopped with `EST-0104` and is not in the flow. The ECO stage, tried on the same database (route18e), changed 55 cells and 175 nets for them. The macro read outputs at ff and the scan port buffers now pass.
+- Slew and capacitance: 643 slew misses and one capacitance miss at ss on route18's first detailed route, on window cells, antenna diodes, SRAM macro inputs and some `u_pgm` and `u_tx` pins. A repair after antenna repair at global routing stopped with `EST-0104` and is not in the flow. The ECO stage, tried on the same database (route18e), changed 55 cells and 175 nets for them and failed on 11 rerouted nets that went round the window. The macro read outputs at ff and the scan port buffers now pass.
 - core_clk insertion and skew at ss. The window's gated branches were routed on met1 and met2; the flow now keeps clocks on met3 and met4, and the reworked balance (cts15) halves the tree's skew with placement parasitics. On grt17's global-routing estimate the clock report passes every item (core_clk insertion 3.094 ns and skew 0.446 ns at ss, 1.255 and 0.185 ns at ff, `runs/skew17.rst`), but no routed layout of the current flow has been extracted.
 - Hold, met on route18's first detailed route (+0.011 ns at ff) but not yet on a finished layout (route12: -0.010 ns at ff).
-- The ECO stage, whose incremental global route sends a few of its nets round the window (`runs/eco12.rst`).
+- The ECO stage, whose rerouted nets go round the window's full tiles: 7 nets on route12 (`runs/eco12.rst`) and 11 of 175 on route18's first route (route18e, `runs/route18.rst`).
 - Release 1.0 and a `make signoff` run from a clean checkout, which has not been made in one go. Its stages took, on route12: synthesis 6 min, floorplan 7 min, placement about 45 min, clock tree 16 min, global routing 1 h 53 min, detailed routing with five antenna rounds 3 h 44 min (route16: 2 h 29 min and then 1 h 24 min for the first antenna round alone; route18, with the diodes at global routing: 3 h 5 min for the first route, whose antenna round routed again from 21,486 violations), finishing 10 min, and the sign-off run about 80 min at `-j 8` (its DRC 75 min), about 8 h 20 min in all, over the 5 h aimed at. `.ci/run` passed on a clean clone of commit 4932eec with an empty HOME in 3,303 s, with the function checks running beside the flow while other runs shared the machine (4,090 s in sequence at 84a909b), against the 20 minutes aimed at. Global placement and placement repair take 70% of it, and the placement check needs the legal placement (`runs/ci17.rst`).
 
 Weaknesses found by reading and not yet covered: a `TIMEOUT` written lower than an open burst's idle count delays that burst's time-out until the 16-bit count wraps (the packer compares for equality; `doc/interface.rst` forbids the write while a burst is open), and a beat that meets a full lane FIFO is dropped without a count (no assertion or test shows the FIFO cannot fill).
@@ -77,7 +77,7 @@ The rows of `signoff/pending` at this commit, verbatim:
 | `dint:slack` | run route18, its first detailed route before the antenna round, with the sign-off's extraction: setup at ss in func -1.113 ns, 198 of 31,387 endpoints, TNS -112.8 ns, the worst in the window's select-and-mark loop (DR2), whose routed nets come out 15% heavier than the global-routing estimate that timing repair sized them for (the rest of the block within 0.3%); met at tt and ff and in shift; hold met in both modes at every corner, +0.011 ns at ff (runs/route18.rst). Route12, the last whole sign-off run: setup -3.082 ns, hold -0.010 ns at ff (runs/route12.rst) |
 | `dint:electrical` | run route18, its first detailed route before the antenna round: 643 pins over the 1 ns slew limit at ss (34 at tt, 4 at ff), worst u_asm/u_win/_32887_/B1 and the antenna diode on its net at 2.514 ns, and u_asm/u_win/place27513/X over its capacitance limit at ss (325 fF against 199 fF), on window cells (212 pins of the report), antenna diodes (381), SRAM macro inputs (162, among them addr0 of every macro) and u_pgm and u_tx (41); nothing repairs slew after antenna repair at global routing (EST-0104); the macro outputs at ff and the port buffers pass (runs/route18.rst). Route12: 1,216 slew and 18 capacitance misses at ss, two macro outputs at ff, two bare scan ports (runs/route12.rst) |
 | `clock_reports` | run route12 with the sign-off's extraction: core_clk insertion 3.631 ns at ss against 3.5 ns and skew 0.832 ns at ss against 0.6 ns, between the window's gated couple flops (3.631 ns) and u_store0's read-data flops (2.799 ns), the gated branches' clock wires routed on met1 and met2 in the window; at ff skew 0.289 ns is met, and lanes and transmit pass at both corners (runs/route12/clocks_ss_signoff_spef.txt, clocks_ff_signoff_spef.txt, runs/place13.rst) |
-| `eco` | run eco12 on route12: 109 changed cells and 256 nets within the stage's bounds, detailed route clean, but 7 rerouted window nets went round (net24691 from 1,177 to 2,919 um), so the stage fails and nothing from it is taken; its guides come from an incremental global route in tiles that route12's own wires fill (runs/eco12.rst) |
+| `eco` | run route18e, the ECO stage on route18's first detailed route: 55 changed cells and 175 nets within the stage's bounds for slew and capacitance (the setup miss of -1.113 ns lies beyond its 0.5 ns limit), detailed route clean after 16 iterations, but 11 rerouted window nets went round (u_asm/u_win/net22383 from 530.7 to 3,296.8 um), so the stage fails and nothing from it is taken, as in eco12 on route12 (runs/route18.rst, runs/eco12.rst) |
 
 The soft channel blockages in `flow/macros.tcl` hold nothing, since the placers of this OpenROAD ignore soft blockages (`runs/grt6.rst`); the channels stayed empty in every placement.
 
