@@ -19,6 +19,7 @@ Since route12, at the head of the repository:
 - Run place15, a placement without the global placer's buffers, took 2 h 35 min of placement repair and left the loop at -6.596 ns placed, and was not taken.
 - A shorter form of the window's select-and-mark loop (run dr3, `runs/dr3.rst`) gained 0.51 ns at placement for 5,932 more cells and was not taken.
 - Global routing ends with diodes on its final routes, with the global router's own incremental route of their nets (trial grt17a, `runs/grt17a.rst`): grt17's 775 antenna violations went to none with 2,379 diodes in 4 minutes, and setup went from -0.290 to -0.280 ns. Detailed routing of grt17a (route18) then found 265 violating nets where route16 found 662, and its first antenna round put in 484 diodes instead of 1,728, but the round, which routes again from about 21,000 violations, remains.
+- The final diodes can stand in the window's padding, and the stage's last placement check then stopped run clk18 (DPL-0033). The stage now drops the window's padding after them, as the ECO stage does (trial grt18l, `runs/grt18l.rst`); no whole global-routing stage has run with this yet.
 - On route18's first detailed route the loop is at -1.113 ns against -0.280 ns at global routing, and nearly all of the loss is in its cells, which drive heavier loads than repair saw. The window's nets come out 15% heavier than the global-routing estimate, one in twenty by 39% or more, while the rest of the block matches it within 0.3% (`runs/route18.rst`).
 - The hand-off views of route12 were written and read back (run handoff12, `runs/handoff12.rst`), and `views/` holds its LEF and Liberty models.
 
