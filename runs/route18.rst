@@ -40,7 +40,16 @@ Detailed routing
      - 45,848
      - 21,486
 
-The diodes at the end of global routing took the antenna violations after the first route from 662 to 265 nets and the first round's diodes from 1,728 to 484, but did not remove the round, because the router's wires in the window differ from the global routes (below). The first route itself took longer, and its met1 shorts after iteration 0 rose from 35,121 to 50,762. Grt17a carries 2,379 diodes more than grt17, each beside a gate of the net it protects; whether they or grt17's other differences from grt15 (its clock tree and routes) cause the extra shorts was not measured.
+The antenna round's route reached no violation after 23 iterations in 2 h 5 min (7,481 s), longer than route16's first round with three times the diodes. The check after it still found 35 nets (49 pins), and the second round put in 59 diodes (11 cells moved) and routed again from 5,614 violations; it was still routing at the session's end. ``5_2_route_ant1.odb``, routed clean with those 35 antenna nets, is kept for the next run::
+
+   dint detailed_route 1 took 7481 s
+   [INFO ANT-0002] Found 35 net violations.
+   [INFO ANT-0001] Found 49 pin violations.
+   [INFO GRT-0015] Inserted 59 diodes.
+   dint repair_antennas 2 took 51 s
+   [INFO DRT-0199]   Number of violations = 5614.
+
+The diodes at the end of global routing took the antenna violations after the first route from 662 to 265 nets and the first round's diodes from 1,728 to 484, but did not remove the rounds, because the router's wires in the window differ from the global routes (below). A round's cost follows the window's congestion rather than its number of diodes, since any diode moved into a full tile makes the router work through that tile again. The first route itself took longer, and its met1 shorts after iteration 0 rose from 35,121 to 50,762. Grt17a carries 2,379 diodes more than grt17, each beside a gate of the net it protects; whether they or grt17's other differences from grt15 (its clock tree and routes) cause the extra shorts was not measured.
 
 Routed timing before the antenna round
 --------------------------------------
@@ -151,4 +160,4 @@ The repair of slew and capacitance stayed well inside the stage's bounds, and it
 Not run
 -------
 
-Fill and finishing of the routed database, the whole sign-off run (DRC, LVS, routing, antenna, grid, IR, power) and the own scripts (clock reports, scan shift, four-state) on route18, which depend on the route stage's end.
+The second antenna round's end, fill and finishing of the routed database, the whole sign-off run (DRC, LVS, routing, antenna, grid, IR, power) and the own scripts (clock reports, scan shift, four-state) on route18, which depend on the route stage's end.

@@ -6,7 +6,7 @@ DINT is the DVB-RCS2 return-link burst deinterleaver and turbo codeword assemble
 
 The block is **not signed off**, and release 1.0 has not been made. The best routed layout is run route12 (`runs/route12.rst`): RTL of commit 1cb7914, flow of commit 5954594, routed clean to GDS and taken through a whole sign-off run (`signoff run signoff/dint.toml`, both modes, ss, tt and ff), which ended `SIGNOFF FAIL` with slack and electrical open. The figures below are route12's unless another run is named. Route12's own clock reports have been run again with the sign-off's extraction, which the project's scripts now use, and with it core_clk insertion at ss also misses its limit.
 
-The newest routed layout is run route18 (`runs/route18.rst`): grt17a's global routes, with the flow of commit 14273b0, routed in detail to no violation at 12 threads. The sign-off's extraction, slack and electrical checks ran on its first detailed route, before its antenna round: setup -1.113 ns at ss in func (198 endpoints, TNS -112.8 ns, the worst in the window's loop), hold met in both modes at every corner (+0.011 ns at ff), 643 slew misses at ss and one capacitance miss, and the macro outputs at ff and the scan port buffers now pass. Its antenna round, fill, DRC, LVS and the whole sign-off run have not finished, so route12 stays the layout with a whole sign-off run.
+The newest routed layout is run route18 (`runs/route18.rst`): grt17a's global routes, with the flow of commit 14273b0, routed in detail to no violation at 12 threads. The sign-off's extraction, slack and electrical checks ran on its first detailed route, before its antenna round: setup -1.113 ns at ss in func (198 endpoints, TNS -112.8 ns, the worst in the window's loop), hold met in both modes at every corner (+0.011 ns at ff), 643 slew misses at ss and one capacitance miss, and the macro outputs at ff and the scan port buffers now pass. Its second antenna round, fill, DRC, LVS and the whole sign-off run have not finished, so route12 stays the layout with a whole sign-off run.
 
 Since route12, at the head of the repository:
 
@@ -18,7 +18,7 @@ Since route12, at the head of the repository:
 - Run route16 took grt15's global routes into detailed routing at 12 threads: no violation after 22 iterations in 2 h 29 min, then 662 antenna violations. The first antenna round put in 1,728 diodes, and its route started again from 45,848 violations and took 1 h 24 min. The second (78 violations, 202 diodes) was stopped after 1 h 16 min at 88 violations, before the stage wrote a database, so route16 has no extracted figure (`runs/route16.rst`). The antenna rounds after detailed routing, not the first route, now decide the route stage's time.
 - Run place15, a placement without the global placer's buffers, took 2 h 35 min of placement repair and left the loop at -6.596 ns placed, and was not taken.
 - A shorter form of the window's select-and-mark loop (run dr3, `runs/dr3.rst`) gained 0.51 ns at placement for 5,932 more cells and was not taken.
-- Global routing ends with diodes on its final routes, with the global router's own incremental route of their nets (trial grt17a, `runs/grt17a.rst`): grt17's 775 antenna violations went to none with 2,379 diodes in 4 minutes, and setup went from -0.290 to -0.280 ns. Detailed routing of grt17a (route18) then found 265 violating nets where route16 found 662, and its first antenna round put in 484 diodes instead of 1,728, but the round, which routes again from about 21,000 violations, remains.
+- Global routing ends with diodes on its final routes, with the global router's own incremental route of their nets (trial grt17a, `runs/grt17a.rst`): grt17's 775 antenna violations went to none with 2,379 diodes in 4 minutes, and setup went from -0.290 to -0.280 ns. Detailed routing of grt17a (route18) then found 265 violating nets where route16 found 662, and its first antenna round put in 484 diodes instead of 1,728, but that round's route still took 2 h 5 min, and a second round (35 nets, 59 diodes) was routing at the session's end.
 - The final diodes can stand in the window's padding, and the stage's last placement check then stopped run clk18 (DPL-0033). The stage now drops the window's padding after them, as the ECO stage does (trial grt18l, `runs/grt18l.rst`); no whole global-routing stage has run with this yet.
 - On route18's first detailed route the loop is at -1.113 ns against -0.280 ns at global routing, and nearly all of the loss is in its cells, which drive heavier loads than repair saw. The window's nets come out 15% heavier than the global-routing estimate, one in twenty by 39% or more, while the rest of the block matches it within 0.3% (`runs/route18.rst`).
 - The hand-off views of route12 were written and read back (run handoff12, `runs/handoff12.rst`), and `views/` holds its LEF and Liberty models.
@@ -67,7 +67,7 @@ Open, each with its figure in `signoff/pending`:
 - core_clk insertion and skew at ss. The window's gated branches were routed on met1 and met2; the flow now keeps clocks on met3 and met4, and the reworked balance (cts15) halves the tree's skew with placement parasitics. On grt17's global-routing estimate the clock report passes every item (core_clk insertion 3.094 ns and skew 0.446 ns at ss, 1.255 and 0.185 ns at ff, `runs/skew17.rst`), but no routed layout of the current flow has been extracted.
 - Hold, met on route18's first detailed route (+0.011 ns at ff) but not yet on a finished layout (route12: -0.010 ns at ff).
 - The ECO stage, whose rerouted nets go round the window's full tiles: 7 nets on route12 (`runs/eco12.rst`) and 11 of 175 on route18's first route (route18e, `runs/route18.rst`).
-- Release 1.0 and a `make signoff` run from a clean checkout, which has not been made in one go. Its stages took, on route12: synthesis 6 min, floorplan 7 min, placement about 45 min, clock tree 16 min, global routing 1 h 53 min, detailed routing with five antenna rounds 3 h 44 min (route16: 2 h 29 min and then 1 h 24 min for the first antenna round alone; route18, with the diodes at global routing: 3 h 5 min for the first route, whose antenna round routed again from 21,486 violations), finishing 10 min, and the sign-off run about 80 min at `-j 8` (its DRC 75 min), about 8 h 20 min in all, over the 5 h aimed at. `.ci/run` passed on a clean clone of commit 4932eec with an empty HOME in 3,303 s, with the function checks running beside the flow while other runs shared the machine (4,090 s in sequence at 84a909b), against the 20 minutes aimed at. Global placement and placement repair take 70% of it, and the placement check needs the legal placement (`runs/ci17.rst`).
+- Release 1.0 and a `make signoff` run from a clean checkout, which has not been made in one go. Its stages took, on route12: synthesis 6 min, floorplan 7 min, placement about 45 min, clock tree 16 min, global routing 1 h 53 min, detailed routing with five antenna rounds 3 h 44 min (route16: 2 h 29 min and then 1 h 24 min for the first antenna round alone; route18, with the diodes at global routing: 3 h 5 min for the first route and 2 h 5 min for its first antenna round), finishing 10 min, and the sign-off run about 80 min at `-j 8` (its DRC 75 min), about 8 h 20 min in all, over the 5 h aimed at. `.ci/run` passed on a clean clone of commit 4932eec with an empty HOME in 3,303 s, with the function checks running beside the flow while other runs shared the machine (4,090 s in sequence at 84a909b), against the 20 minutes aimed at. Global placement and placement repair take 70% of it, and the placement check needs the legal placement (`runs/ci17.rst`).
 
 Weaknesses found by reading and not yet covered: a `TIMEOUT` written lower than an open burst's idle count delays that burst's time-out until the 16-bit count wraps (the packer compares for equality; `doc/interface.rst` forbids the write while a burst is open), and a beat that meets a full lane FIFO is dropped without a count (no assertion or test shows the FIFO cannot fill).
 
