@@ -139,7 +139,7 @@ On place13's placement (``route18/window_classes.tcl``), each window cell is cla
    class: other_only 8074 cells 110665 um2
    class: neither 359 cells 4148 um2
 
-So 14,240 cells (117,000 um2) feed the loop's endpoints, of which 8,864 also feed other registers, and 8,074 cells (110,700 um2, mostly the capture muxes) feed only the data and address registers. The cone of the same registers, with its source registers (``route18/loop_cone.tcl``, 15,563 cells), spans 1,350 um of the channel's length and 310 um of its height (5th to 95th percentile of cell positions), against 1,980 by 510 um for the whole window.
+So 14,240 cells (117,000 um2) feed the loop's endpoints, of which 8,864 also feed other registers, and 8,074 cells (110,700 um2, the capture muxes among them) feed only the data and address registers. The cone of the same registers, with its source registers (``route18/loop_cone.tcl``, 15,563 cells), spans 1,350 um of the channel's length and 310 um of its height (5th to 95th percentile of cell positions), against 1,980 by 510 um for the whole window.
 
 ECO trial route18e
 ------------------
