@@ -578,3 +578,25 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - as place13
      - n/a
      - ``route18.rst``
+   * - gpl19w
+     - cb1aca2 with the placer's timing weights up to 5, place13's floorplan
+     - placement (trial); stopped at the clock tree
+     - -1.288 (loop, placed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``gpl19.rst``
+   * - gpl19c
+     - as gpl19w, and no padding on the loop's own cells
+     - placement (trial); stopped at the clock tree
+     - -1.556 (loop, placed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``gpl19.rst``

@@ -49,6 +49,59 @@ The antenna round's route reached no violation after 23 iterations in 2 h 5 min 
    dint repair_antennas 2 took 51 s
    [INFO DRT-0199]   Number of violations = 5614.
 
+The route stage was taken up again in a later session from ``5_2_route_ant1.odb`` with ``route18/ant_cont.tcl`` (the same loop of antenna check, repair and route, from round 2 on) at 10 threads, with the flow of main at cb1aca2, whose route stage equals 14273b0's. Round 2's route started this time from 1,869 violations, not 5,614 as in the stopped attempt at 12 threads, and each round left a few new nets for the next::
+
+   dint repair_antennas 2 took 64 s
+   dint detailed_route 2 took 3687 s
+   [INFO ANT-0002] Found 8 net violations.
+   [INFO GRT-0015] Inserted 20 diodes.
+   dint detailed_route 3 took 3590 s
+   [INFO ANT-0002] Found 3 net violations.
+   [INFO GRT-0015] Inserted 4 diodes.
+   dint detailed_route 4 took 1409 s
+   [INFO ANT-0002] Found 2 net violations.
+   [INFO GRT-0015] Inserted 2 diodes.
+   dint detailed_route 5 took 568 s
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table:: Route stage of route18, wall time
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Antenna nets before, diodes
+     - Time (s)
+   * - first route (28 iterations)
+     - 12
+     - n/a
+     - 11,123
+   * - round 1
+     - 12
+     - 265, 484
+     - 7,516
+   * - round 2
+     - 10
+     - 35, 59
+     - 3,751
+   * - round 3
+     - 10
+     - 8, 20
+     - 3,631
+   * - round 4
+     - 10
+     - 3, 4
+     - 1,456
+   * - round 5
+     - 10
+     - 2, 2
+     - 605
+   * - in all
+     - 
+     - 569 diodes
+     - 28,082 (7 h 48 min)
+
+Each round moves a few cells for its diodes and routes their tiles again, and the wires that the router lays there bring new nets over the limit (round 4's three nets were none of round 3's eight). The stopped attempt at round 2 (about an hour at 12 threads) is not counted. The route stage alone is longer than the five hours asked for ``make signoff``; the rounds, not the first route, are most of it, and they come from the window's full tiles (``gpl19.rst`` shows that a larger antenna margin at global routing would not prevent them).
+
 The diodes at the end of global routing took the antenna violations after the first route from 662 to 265 nets and the first round's diodes from 1,728 to 484, but did not remove the rounds, because the router's wires in the window differ from the global routes (below). A round's cost follows the window's congestion rather than its number of diodes, since any diode moved into a full tile makes the router work through that tile again. The first route itself took longer, and its met1 shorts after iteration 0 rose from 35,121 to 50,762. Grt17a carries 2,379 diodes more than grt17, each beside a gate of the net it protects; whether they or grt17's other differences from grt15 (its clock tree and routes) cause the extra shorts was not measured.
 
 Routed timing before the antenna round

@@ -1,0 +1,89 @@
+Trials gpl19: the loop's cells pulled together at placement, the window's wiring by function, and the antenna margin
+===================================================================================================================
+
+Three short trials on the window's select-and-mark loop (DR2) and on the antenna rounds of the route stage, run beside route18's antenna rounds. None changed the flow.
+
+Placement with stronger timing weights (gpl19w, gpl19c)
+-------------------------------------------------------
+
+Issue 13 asks for the loop's own cells to be kept together as one compact cluster. Place13's floorplan (``3_2_place_iop.odb``, whose placement settings equal the head's) was placed again at two threads (``gpl19/run.sh``, branch ``gpl19``):
+
+- gpl19w: the global placer's timing weights raised, ``GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 5`` in place of the default 1.9, so that the nets of the worst paths pull their cells together more strongly.
+- gpl19c: the same, and no padding on the 4,604 cells that serve only the loop (the ``pend_q`` and ``wait2_q`` registers and the combinational window cells in their fan-in and in no other window register's fan-in, ``gpl19/padding.diff``), while every other window cell keeps one site on each side. The loop's cells then take less room than the capture muxes and slot state beside them.
+
+.. list-table:: The loop at placement, ss, ideal clocks, placement parasitics (``scripts/loop_report.tcl``)
+   :header-rows: 1
+
+   * - Run
+     - Loop slack (ns)
+     - Cells on the worst path (buffers)
+     - Cell delay (ns)
+     - Loop cone, 5th to 95th percentile of cell positions (um)
+   * - place13 (head's settings)
+     - -1.422
+     - 26 (14)
+     - 12.357
+     - x 1,987 to 3,341, y 1,074 to 1,387
+   * - gpl19w (weights to 5)
+     - -1.288
+     - 22 (10)
+     - 12.637
+     - x 1,966 to 3,341, y 1,066 to 1,376
+   * - gpl19c (weights to 5, loop cells unpadded)
+     - -1.556
+     - 22 (10)
+     - 12.587
+     - not measured
+
+The placer reported the same worst slack (``GPL-0106 Timing-driven: worst slack -1.6e-08``) in both of its timing-driven passes in all three runs, and the loop's cone (``route18/loop_cone.tcl``) spans the same part of the channel in gpl19w as in place13, within 21 um. The stronger weights did not move the loop's cells, and the slack difference of 0.13 ns either way is of the size that repair alone varies by from run to run. Which nets the placer's -16 ns belongs to was not found: a standalone call of the resizer's slack search on place13's placed database (``rsz::find_resize_slacks``) ran for 45 minutes without an end and was stopped. Both runs were stopped at the clock tree stage; neither was taken to global routing, since neither shows at placement the gain that would justify it.
+
+The window's routed wiring by function
+--------------------------------------
+
+Issue 13 asks whether the capture muxes' wiring is what fills the window's tiles. On route18's first detailed route (``5_2_route_dr0.odb``), every net with a pin in the window was classed by its driver, with the fan-in classes of ``route18.rst``, and its routed length taken from ``report_wire_length -detailed_route`` (``gpl19/window_wiring.tcl``)::
+
+   class                                             nets      pins    wire (um)  share
+   window cell, shared                               9108     35894      1229084  37.6%
+   window cell, other registers only                 8155     35716      1073559  32.8%
+   window cell, loop only                            5510     16995       465266  14.2%
+   window register, other                            1802      9928       176887   5.4%
+   outside the window: u_asm                          197      1813        71449   2.2%
+   window cell, no register                           371      1981        64411   2.0%
+   outside the window: top-level buffers               96      2506        57489   1.8%
+   outside the window: u_store0 to u_store7           240      1316       121197   3.7%
+   window register, loop                               96       342         5287   0.2%
+   (u_pgm, u_tx, u_wft)                                57       197         4345   0.1%
+   total                                                                  3268973
+
+(The eight macro rows are summed here; the script prints one row each.) The cells that feed only the data, address and slot-state registers, the capture muxes among them, drive a third of the window's wire. The cells that feed the loop's registers drive half of it: 38% from cells that also feed other window registers and 14% from the loop's own cells. Which functions the shared cells carry was not broken down. Moving the eight-to-six crossbar out of the window would take away at most a third of the window's wiring, and the shared cells' wiring would stay; so the wiring does not make the case for that architecture change on its own, and no design review of it was started.
+
+Antenna margin at the end of global routing
+-------------------------------------------
+
+Each antenna round after detailed routing took about an hour on route18 (``route18.rst``), whatever its number of diodes. Whether a larger ratio margin for the diodes at the end of global routing would have protected the nets that broke the rule after the first detailed route was measured on grt17a's final database, which route18 routed: ``repair_antennas -iterations 1`` at a larger margin, and the nets that gained a diode compared with the 265 nets of route18's first check (``gpl19/antenna_margin.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio margin
+     - Violations found on the global routes
+     - Jumpers, diodes
+     - Nets gaining a diode
+     - Of route18's 265 nets
+   * - 10 (the flow's, already in grt17a)
+     - 775 (grt17)
+     - 2,379 diodes
+     - n/a
+     - 24 had a diode and broke the rule all the same
+   * - 40
+     - 2,011, then 1,127 after the jumpers
+     - 1,149 jumpers on 945 nets, 5,139 diodes
+     - 576
+     - 31
+   * - 90
+     - 23,116, then 21,366 after the jumpers
+     - 11,154 jumpers on 7,355 nets, 109,308 diodes
+     - not counted: the repair stopped in its own reroute with ``GRT-0183`` (heap underflow), once as run and once with the incremental mode set first as ``flow/antenna.tcl`` sets it
+     - not counted
+
+Route18's 265 nets broke the side-area rule at 343 pins: on met3 at 194, met1 at 80, met2 at 55 and met4 at 14, with a median ratio of 551 against the limit of 400 and one in ten over 1,210. The margin of 40 ran without the two ``global_route`` lines that the script now has before the repair; the margin of 90 ran once without and once with them. Most of them are nets whose global routes are well inside the limit even with a margin of 40, so their routed wires are not the ones that the global router planned. A larger margin at global routing puts thousands of diodes into the window for a few of them, so the antenna rounds cannot be removed that way, and the margin stays at 10.
