@@ -1,7 +1,7 @@
 Trials gpl19: the loop's cells pulled together at placement, the window's wiring by function, and the antenna margin
 ===================================================================================================================
 
-Three short trials on the window's select-and-mark loop (DR2) and on the antenna rounds of the route stage, run beside route18's antenna rounds. None changed the flow.
+Short trials on the window's select-and-mark loop (DR2) and on the antenna rounds of the route stage, run beside route18's antenna rounds and sign-off. None changed the flow.
 
 Placement with stronger timing weights (gpl19w, gpl19c)
 -------------------------------------------------------
@@ -87,3 +87,38 @@ Each antenna round after detailed routing took about an hour on route18 (``route
      - not counted
 
 Route18's 265 nets broke the side-area rule at 343 pins: on met3 at 194, met1 at 80, met2 at 55 and met4 at 14, with a median ratio of 551 against the limit of 400 and one in ten over 1,210. The margin of 40 ran without the two ``global_route`` lines that the script now has before the repair; the margin of 90 ran once without and once with them. Most of them are nets whose global routes are well inside the limit even with a margin of 40, so their routed wires are not the ones that the global router planned. A larger margin at global routing puts thousands of diodes into the window for a few of them, so the antenna rounds cannot be removed that way, and the margin stays at 10.
+
+Setup repair at global routing on heavier wires (grt19)
+-------------------------------------------------------
+
+The loop loses 0.9 ns between global routing and the routed layout because the window's routed nets are 15% heavier than the estimate that repair sizes for (``route18.rst``). Trial grt19 ran the global-routing stage of grt17 (place13's placement, grt17's clock tree) at four threads with both of the stage's setup repairs sized on wires whose resistance and capacitance per um were scaled by 1.15 (``DINT_GRT_RC_SCALE``, branch ``grt19``, ``grt19/antenna.diff``); hold was repaired, and every figure below reported, on the platform's own values.
+
+.. list-table:: The loop and the block at each step of global routing, ss, estimate of the global routes
+   :header-rows: 1
+
+   * - Step
+     - grt17 / grt17a (head's stage)
+     - grt19 (setup repair on 1.15 times the wires)
+   * - after repair_design
+     - -1.334
+     - -1.334
+   * - first setup repair, within its own estimate
+     - -0.065
+     - -0.728 (on the scaled wires)
+   * - after the full route that follows it
+     - -1.261, TNS -123.10
+     - -1.096, TNS -51.40
+   * - after the second repair and its full route
+     - -0.803, TNS -49.03
+     - -0.475, TNS -7.19
+   * - after antenna repair and the full route
+     - -0.290, TNS -3.86
+     - -0.757, TNS -34.47
+   * - after the final diodes
+     - -0.280, TNS -3.37, hold +0.045, 0 antenna nets
+     - -0.740, TNS -23.26, hold +0.03, 5 antenna nets
+   * - stage's wall time
+     - 2 h 11 min (grt17, 2 threads)
+     - 2 h 6 min (4 threads, beside other runs)
+
+The heavier wires made the setup repairs do more (972 cells upsized and 246 buffers in the first, against 569 and 146), and the block stood better than grt17 after each of them, by 0.17 and 0.33 ns. The full route after antenna repair then took 0.28 ns from the loop where in grt17 it had given 0.51 ns, so the stage ended 0.46 ns worse. Each full route of the window moves the loop's slack by up to half a nanosecond either way, more than the repair's margin gains, and the stage ended with five antenna nets left (grt17a: none). The trial was not taken and not routed in detail.

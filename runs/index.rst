@@ -557,15 +557,15 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - n/a
      - ``grt18l.rst``
    * - route18
-     - 14273b0, grt17a's global routes
-     - detailed routing, 0 violations after 28 iterations; figures from the sign-off's extraction before the antenna round
-     - -1.113
-     - -112.8
-     - +0.011
+     - 14273b0 and cb1aca2 (route stage alike), grt17a's global routes
+     - GDS and a whole sign-off run (SIGNOFF FAIL: slack, electrical open; rebuilt, record failed); 0 violations after 28 iterations and five antenna rounds; first-route figures -1.113 / -112.8 / +0.011
+     - -1.188
+     - -115.9
+     - +0.013
      - 0
      - 0
-     - as place13
-     - n/a
+     - 81,251 routed (10,267 diodes)
+     - 1,065,100
      - ``route18.rst``
    * - route18e
      - 14273b0, route18's first detailed route
@@ -600,3 +600,25 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - n/a
      - n/a
      - ``gpl19.rst``
+   * - grt19
+     - cb1aca2 with setup repair on 1.15 times the wires, grt17's clock tree
+     - global routing (trial), not taken
+     - -0.740
+     - -23.26
+     - +0.03
+     - 0
+     - n/a
+     - as place13
+     - n/a
+     - ``gpl19.rst``
+   * - route18e2
+     - cb1aca2, route18's finished route
+     - ECO stage: 56 cells and 174 nets, routed clean, failed on 7 detours; nothing taken
+     - -1.188
+     - -115.9
+     - +0.013
+     - n/a
+     - 0
+     - as route18
+     - n/a
+     - ``route18.rst``

@@ -210,7 +210,93 @@ The ECO stage (``flow/eco.tcl`` of 14273b0) was run on the first route after the
 
 The repair of slew and capacitance stayed well inside the stage's bounds, and its detailed route reached no violation after 16 iterations, but 11 of the 175 rerouted window nets went round, up to 6.2 times their length before, so the stage failed as it must and nothing was taken. This is eco12's failure again on a new layout: the changed nets are routed again through the window's full tiles, which the first route's own wires fill. Timing after the ECO was not measured.
 
+Finishing and the whole sign-off
+--------------------------------
+
+``route18/after.sh`` filled the routed database (``do-5_3_fillcell``), extracted it with the sign-off's own extraction (``signoff run signoff/dint.toml --only parasitics -D routed=5_3_fillcell``, 616 s at 10 threads) and started the ECO stage beside the finishing stage. Its finishing step called ORFS's plain ``finish`` target, which found the copied synthesis and floorplan results older than their sources and began the flow again from synthesis; it was stopped in global placement, after it had written new synthesis, floorplan and ``3_1``/``3_2`` placement files. The routed databases (``5_2_route.odb``, ``5_3_fillcell.odb``) were not touched, the rewritten files were put back from place13's folder (the new ``1_2_yosys.v`` differed from place13's in its source paths), and ``route18/finish.sh`` finished with ORFS's ``do-finish`` and ``do-gds`` targets, which rebuild nothing upstream (10 min), then ran ``scripts/signoff.sh`` of cb1aca2 in the worktree whose ``build/`` is route18's folder.
+
+The command's verdict::
+
+   SIGNOFF FAIL dint (not signed off): 27 passed; failed: rebuilt, record; open: slack, electrical; not applicable: frozen, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route18 (whole sign-off, 6_final)
+     - Route12
+   * - slack
+     - open: setup -1.188 ns at ss in func, 199 endpoints, TNS -115.9 ns; tt +1.621, ff +1.716; shift +17.227, +17.979, +18.175; hold +0.136 / +0.078 / +0.013 ns (func, ss / tt / ff), +0.281 / +0.078 / +0.013 ns (shift)
+     - setup -3.082 ns, hold -0.010 ns at ff
+   * - electrical
+     - open, 11 of 19: 633 slew misses at ss in each mode (18 at tt, 4 at ff), worst ``u_asm/u_win/_32887_/B1`` and ``ANTENNA_3374/DIODE`` at 2.513 ns; one capacitance miss at ss (``u_asm/u_win/place27513/X``, 325.1 fF against 198.7 fF); macro outputs at ff and port buffers pass
+     - 1,216 slew and 18 capacitance misses, two macro outputs, two bare ports
+   * - rebuilt
+     - error: no ``build/handoff/dint.lef``, since the script built the views after the command (below)
+     - not in that run
+   * - record
+     - fail, 16 of 18: setup slack -1.188 against route12's -3.0819 ns in ``runs/signoff.csv`` (tolerance 0.267), excepted endpoints 11,276 against 11,354; the run was made without ``--record``
+     - written by that run
+   * - drc, lvs
+     - pass, 3 of 3 in 4,042 s; pass, 11 of 11
+     - pass
+   * - routing, antenna, grid, ir, clocks, power, gatesim, equiv, crossings, structure, rtl, macros, placement, sdc, constrained, exceptions, corners, parasitics, size, design, bench, coverage, mutants, goals, lock
+     - pass
+     - pass (ir and rtl since route12)
+
+Figures of the run (its ``figures`` line): power 137.66 mW on the workload in func at tt (standard cells 47.5 mW and the macros' 36.2 mW from the instance table, and 6 mW a macro from the sign-off configuration, so an estimate), standard-cell area 1,065,100 um2, wire length 7,630,000 um, die 7,489,200 um2, 73,091 timed endpoints. Static IR drop 0.911 mV on VDD and 0.882 mV on VSS (0.05%). Mutants: 27 of 30 and 19 of 20 in control, the four survivors those of ``doc/testplan.rst``. The routed database holds 81,251 standard cells, 10,267 of them antenna diodes, besides 62,139 tap cells.
+
+The own scripts on the final netlist and layout: the scan shift through all eight chains passes, and so does the four-state simulation after reset. The clock reports with the sign-off's extraction (``route18/clocks_ss.txt``, ``route18/clocks_ff.txt``)::
+
+   figure                                   ns    limit        extreme pins
+   core_clk insertion                    3.304    3.500  PASS  u_pgm/st_wr_data[42]$_DFF_P_/CLK (13858 flops, 18 macro pins)
+   core_clk skew                         0.649    0.600  FAIL  late: u_pgm/st_wr_data[42]$_DFF_P_/CLK 3.304, u_pgm/queue[74]$_DFFE_PP_/CLK 2.655
+   lane 0 data-minus-clock spread        0.081    1.500  PASS
+   lane 0 capture insertion              1.138    2.000  PASS
+   lane 1 data-minus-clock spread        0.054    1.500  PASS
+   lane 1 capture insertion              1.120    2.000  PASS
+   transmit clock-to-pin spread          0.333    1.000  PASS
+   (ff) core_clk insertion 1.211, skew 0.220 PASS; lanes 0.030 / 0.435 and 0.019 / 0.428 PASS; transmit 0.136 PASS
+
+With the clocks on met3 and met4 the window's gated branches no longer set the tree's extremes (route12: skew 0.832 ns, insertion 3.631 ns between the couple flops and ``u_store0``'s read-data flops). Insertion now meets its limit at ss, and the skew misses by 0.049 ns between two ``u_pgm`` registers, one at 3.304 ns and one at 2.655 ns; why that branch comes out late was not looked into. The worst setup and hold paths are in ``route18/setup_func_ss.txt`` and ``route18/hold_func_ff.txt``; the loop report on the filled database (``scripts/loop_report.tcl`` with the same SPEF) gives::
+
+   dint loop routed: slack -1.188 ns, from u_asm/u_win/g_couple[6].pend_q[1]$_DFF_PN0_/Q to u_asm/u_win/g_couple[2].wait2_q[0]$_DFF_PN0_/D
+   dint loop routed: clock to output 0.926 ns, 24 cells 12.492 ns (12 of them buffers), wires 0.216 ns, launch clock 3.059 ns, capture clock 2.816 ns
+
+The antenna rounds took the loop from -1.113 to -1.188 ns and the slew misses at ss from 643 to 633.
+
+.. image:: route18/routing.png
+
+``route18/congestion.png`` is the final report's congestion picture of the same database.
+
+ECO stage on the finished route
+-------------------------------
+
+The ECO stage (``flow/eco.tcl`` of cb1aca2, 4 threads, beside the finishing) on the filled database with the sign-off's SPEF, in 60 minutes::
+
+   dint eco before: worst setup -1.188 ns, worst hold 0.013 ns, 633 slew and 1 capacitance misses
+   dint eco: setup miss -1.188 ns is deeper than the ECO limit of 0.50 ns and is left alone
+   [INFO RSZ-0034] Found 74 slew violations.
+   [INFO RSZ-0039] Resized 44 instances.
+   [INFO RSZ-0038] Inserted 12 buffers in 74 nets.
+   dint eco: 56 changed cells, 174 nets to route again (bounds 250 and 1000)
+   [INFO DRT-0199]   Number of violations = 49.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   dint eco: longest rerouted net before u_asm/u_win/net19912, 2378.5 um
+   dint eco: longest rerouted net after u_asm/u_win/net22103, 3400.5 um
+   dint eco: detour on u_asm/u_win/net22615, 2007.3 um against 971.3 um
+   dint eco: detour on u_asm/u_win/_11391_, 233.5 um against 89.3 um
+   dint eco: detour on u_asm/u_win/net22616, 2218.3 um against 166.3 um
+   dint eco: detour on u_asm/u_win/net22603, 2930.1 um against 657.3 um
+   dint eco: detour on u_asm/u_win/net22383, 1543.0 um against 532.0 um
+   dint eco: detour on u_asm/u_win/net27496, 1421.9 um against 490.0 um
+   dint eco: detour on u_asm/u_win/net22103, 3400.5 um against 784.9 um
+   Error: eco.tcl, 365 dint eco: 7 rerouted nets went round, see 5_4_eco_routed.odb
+
+The stage failed as it must and nothing from it was taken. The resizer counted 74 nets with slew misses where the sign-off counts 633 pins; the resizer warned ``EST-0027 no estimated parasitics. Using wire load models.`` for the nets it changes, and whether it judged the unchanged nets from the SPEF was not checked.
+
 Not run
 -------
 
-The second antenna round's end, fill and finishing of the routed database, the whole sign-off run (DRC, LVS, routing, antenna, grid, IR, power) and the own scripts (clock reports, scan shift, four-state) on route18, which depend on the route stage's end.
+``signoff run`` with ``--record`` on route18, which would write its figures into ``runs/signoff.csv``; the hand-off views of route18 were built by the same script after the command (see ``views/`` and the README).
