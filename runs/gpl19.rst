@@ -35,7 +35,7 @@ Issue 13 asks for the loop's own cells to be kept together as one compact cluste
      - 12.587
      - not measured
 
-The placer reported the same worst slack (``GPL-0106 Timing-driven: worst slack -1.6e-08``) in both of its timing-driven passes in all three runs, and the loop's cone (``route18/loop_cone.tcl``) spans the same part of the channel in gpl19w as in place13, within 21 um. The stronger weights did not move the loop's cells, and the slack difference of 0.13 ns either way is of the size that repair alone varies by from run to run. Which nets the placer's -16 ns belongs to was not found: a standalone call of the resizer's slack search on place13's placed database (``rsz::find_resize_slacks``) ran for 45 minutes without an end and was stopped. Both runs were stopped at the clock tree stage; neither was taken to global routing, since neither shows at placement the gain that would justify it.
+The placer reported the same worst slack (``GPL-0106 Timing-driven: worst slack -1.6e-08``) in both of its timing-driven passes in all three runs, and the loop's cone (``route18/loop_cone.tcl``) spans the same part of the channel in gpl19w as in place13, within 21 um. The stronger weights did not move the loop's cells; the slack differences of 0.13 ns either way come with the same cone and with fewer buffers on the worst path, and are small against the loop's miss of 1.4 ns at placement. Which nets the placer's -16 ns belongs to was not found: a standalone call of the resizer's slack search (``rsz::find_resize_slacks``) on place13's globally placed database (``3_3_place_gp.odb``) ran for about 40 minutes without an end and was stopped. A timing report on that database shows ``scan_en`` unbuffered at that point, with 14,248 loads and -102 ns against its ``set_max_delay``, but the chains are stitched only after global placement, so that net is not the placer's. Both runs were stopped at the clock tree stage; neither was taken to global routing, since neither shows at placement the gain that would justify it.
 
 The window's routed wiring by function
 --------------------------------------
@@ -121,4 +121,4 @@ The loop loses 0.9 ns between global routing and the routed layout because the w
      - 2 h 11 min (grt17, 2 threads)
      - 2 h 6 min (4 threads, beside other runs)
 
-The heavier wires made the setup repairs do more (972 cells upsized and 246 buffers in the first, against 569 and 146), and the block stood better than grt17 after each of them, by 0.17 and 0.33 ns. The full route after antenna repair then took 0.28 ns from the loop where in grt17 it had given 0.51 ns, so the stage ended 0.46 ns worse. Each full route of the window moves the loop's slack by up to half a nanosecond either way, more than the repair's margin gains, and the stage ended with five antenna nets left (grt17a: none). The trial was not taken and not routed in detail.
+The heavier wires made the setup repairs do more (972 cells upsized and 246 buffers in the first, against 569 and 146), and the block stood better than grt17 after each of them, by 0.17 and 0.33 ns. The full route after antenna repair then took 0.28 ns from the loop where in grt17 it had given 0.51 ns, so the stage ended 0.46 ns worse. The full routes between the repairs move the loop's slack by more than the repair's margin gains, in grt17 from -0.065 ns within the first repair to -1.261 ns after its route and from -0.803 to -0.290 ns over the antenna route, and the stage ended with five antenna nets left (grt17a: none). The trial was not taken and not routed in detail.

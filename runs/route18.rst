@@ -299,4 +299,9 @@ The stage failed as it must and nothing from it was taken. The resizer counted 7
 Not run
 -------
 
-``signoff run`` with ``--record`` on route18, which would write its figures into ``runs/signoff.csv``; the hand-off views of route18 were built by the same script after the command (see ``views/`` and the README).
+``signoff run`` with ``--record`` on route18, which would write its figures into ``runs/signoff.csv``.
+
+Hand-off views
+--------------
+
+The same script then wrote route18's views from the command's extraction and read each back (16 minutes): the LEF with its 172 pins (108 on met2 on the south side, 44 and 18 on met3 on the east and west sides, the two supplies on met5), both SDC alone on ``dint.v``, and each Liberty model against the block's own timing at its corner, 646 arcs a corner with the largest difference 0.6 ps at ss, 0.5 ps at tt and 0.3 ps at ff; every check passed. The LEF and the three models are committed in ``views/``. With them in place, ``signoff run signoff/dint.toml --only rebuilt`` on route18's folder passed (4 of 4 items), where the whole run had found no built view because ``scripts/signoff.sh`` of cb1aca2 wrote the views after the command; the script now writes them first.

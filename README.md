@@ -10,11 +10,11 @@ Since route12, at the head of the repository:
 
 - The flow buffers every scan port at stitching, holds each macro's read-data registers at its `dout1` pins through global placement, repairs antennas at global routing with a ratio margin of 10, routes clocks on met3 and met4 and estimates their wires there, balances the core_clk tree on the delay stages' measured gains, repairs timing at global routing a second time on the routed wires, routes the design again in full after antenna repair, and ends global routing with diodes on its final routes (runs place13, cts15, grt13e, skew17 and grt17a). On route18 these give hold met at every corner, the macro outputs and the port buffers within their limits, and core_clk insertion within its limit at ss (3.304 ns against route12's 3.631 ns).
 - Route18's route stage took 7 h 48 min: the first detailed route 3 h 5 min at 12 threads, then five antenna rounds (265, 35, 8, 3 and 2 nets; 569 diodes) of 2 h 5 min, 1 h 3 min, 1 h 1 min, 24 min and 10 min, the last four at 10 threads. Each round routes the tiles of its moved cells again, and the new wires there bring new nets over the limit. A larger antenna margin at the end of global routing would have protected only 31 of the 265 nets while adding 5,139 diodes (`runs/gpl19.rst`).
-- The window's select-and-mark loop loses 0.9 ns from global routing (-0.280 ns, grt17a) to the routed layout (-1.188 ns), nearly all in cells that drive the window's routed nets, which come out 15% heavier than the global-routing estimate, while the rest of the block matches it within 0.3% (`runs/route18.rst`). Setup repair at global routing sized on wires 15% heavier (trial grt19) ended global routing at -0.740 ns (TNS -23.26 ns) against grt17a's -0.280 ns, since each full route of the window moves its slack by up to 0.5 ns either way; it was not taken (`runs/gpl19.rst`).
+- The window's select-and-mark loop loses 0.9 ns from global routing (-0.280 ns, grt17a) to the routed layout (-1.188 ns), nearly all in cells that drive the window's routed nets, which come out 15% heavier than the global-routing estimate, while the rest of the block matches it within 0.3% (`runs/route18.rst`). Setup repair at global routing sized on wires 15% heavier (trial grt19) ended global routing at -0.740 ns (TNS -23.26 ns) against grt17a's -0.280 ns, since the full routes between the stage's repairs move the loop's slack by tenths of a nanosecond up to 1.2 ns either way (grt17: -0.065 ns within its first repair, -1.261 ns after that repair's route; -0.803 ns before the antenna route, -0.290 ns after it); it was not taken (`runs/gpl19.rst`).
 - Stronger timing weights in the global placer, and the loop's own cells without padding, left the loop's cells where they were (trials gpl19w and gpl19c, -1.288 and -1.556 ns placed against place13's -1.422 ns). Of the window's 3.27 m of routed wire, the cells that feed only the data, address and slot-state registers, the capture muxes among them, drive a third and the cells that feed the loop's registers half (`runs/gpl19.rst`).
 - The ECO stage has bounds (250 changed cells, 1,000 rerouted nets) and a detour check. On route18's finished route it changed 56 cells and 174 nets for slew and left the setup miss, beyond its 0.5 ns limit, alone; its route was clean, but 7 rerouted window nets went round the window (`u_asm/u_win/net22103` from 784.9 to 3,400.5 um), so the stage failed and nothing was taken, as on route12 (7 detours, `runs/eco12.rst`) and on route18's first route (11).
 - A shorter form of the loop (run dr3, `runs/dr3.rst`) gained 0.51 ns at placement for 5,932 more cells and was not taken; a clock root shared by the window's gated and ungated registers (run clk18) and a placement without the global placer's buffers (place15) were not taken either.
-- `scripts/signoff.sh` built the hand-off views after the command, so the command's rebuilt check found no view on route18; it now builds them first, from the sign-off's extraction of the final layout. `views/` holds route18's LEF and Liberty models.
+- `scripts/signoff.sh` built the hand-off views after the command, so the command's rebuilt check found no view on route18; it now builds them first, from the sign-off's extraction of the final layout. `views/` holds route18's LEF and Liberty models, written and read back by that script (every check passed), and `signoff run --only rebuilt` finds them equal to route18's built views.
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ Since route12, at the head of the repository:
 | rtl check | pass | pass | route18 |
 | Scan shift, every chain | pass | pass on the final netlist, all eight chains | route18 |
 | Four-state after reset | no unknown control output | pass on the final netlist | route18 |
-| Hand-off views read back | pass | LEF, two SDC and three Liberty models pass (646 arcs a corner within 1 ps) | handoff12 |
+| Hand-off views read back | pass | LEF (172 pins), two SDC and three Liberty models pass (646 arcs a corner, largest difference 0.6 ps); the committed views equal route18's built ones (`signoff run --only rebuilt`) | route18 |
 | Coverage | 90% of lines and branches | 99.8% of lines (1,288 of 1,290), 99.4% of branches (509 of 512) | bench at the head |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; the four survivors are equivalent, with their reasons in `doc/testplan.rst` | route18 |
 
@@ -60,7 +60,7 @@ Open, each with its figure in `signoff/pending`:
 - core_clk skew at ss: 0.649 ns against 0.6 ns on route18, between two `u_pgm` registers (3.304 and 2.655 ns); insertion (3.304 ns) now meets its limit, and ff passes.
 - The ECO stage, whose rerouted nets go round the window's full tiles: 7 of 174 nets on route18's finished route, 11 of 175 on its first route and 7 on route12 (`runs/route18.rst`, `runs/eco12.rst`).
 - `rebuilt` and `record` in route18's run: the script then built the views after the command (now before), and `runs/signoff.csv` holds route12's figures, since route18's run was made without `--record`.
-- Release 1.0 and a `make signoff` run from a clean checkout, which has not been made in one go. Route18's stages took: placement about 45 min and clock tree 13 min (place13), global routing 2 h 11 min at 2 threads (grt17), detailed routing 7 h 48 min with its five antenna rounds (12 and 10 threads), finishing 10 min, and the sign-off script 1 h 25 min at `-j 10` (its DRC 67 min), over 12 h in all against the 5 h aimed at; the antenna rounds after detailed routing are the largest part and come from the window's full tiles (`runs/route18.rst`, `runs/gpl19.rst`). `.ci/run` passed on a clean clone of commit 4932eec with an empty HOME in 3,303 s, with the function checks running beside the flow while other runs shared the machine (4,090 s in sequence at 84a909b), against the 20 minutes aimed at. Global placement and placement repair take 70% of it, and the placement check needs the legal placement (`runs/ci17.rst`).
+- Release 1.0 and a `make signoff` run from a clean checkout, which has not been made in one go. Route18's stages took: placement about 45 min and clock tree 13 min (place13), global routing 2 h 11 min at 2 threads (grt17), detailed routing 7 h 48 min with its five antenna rounds (12 and 10 threads), finishing 10 min, and the sign-off script 1 h 36 min at `-j 10` (its DRC 67 min, the views and their checks 16 min), over 12 h in all against the 5 h aimed at; the antenna rounds after detailed routing are the largest part and come from the window's full tiles (`runs/route18.rst`, `runs/gpl19.rst`). `.ci/run` passed on a clean clone of commit 4932eec with an empty HOME in 3,303 s, with the function checks running beside the flow while other runs shared the machine (4,090 s in sequence at 84a909b), against the 20 minutes aimed at. Global placement and placement repair take 70% of it, and the placement check needs the legal placement (`runs/ci17.rst`).
 
 Weaknesses found by reading and not yet covered: a `TIMEOUT` written lower than an open burst's idle count delays that burst's time-out until the 16-bit count wraps (the packer compares for equality; `doc/interface.rst` forbids the write while a burst is open), and a beat that meets a full lane FIFO is dropped without a count (no assertion or test shows the FIFO cannot fill).
 
