@@ -59,7 +59,7 @@ Open, each with its figure in `signoff/pending`:
 - Slew and capacitance: 633 slew misses and one capacitance miss at ss on route18, on window cells, antenna diodes, SRAM macro inputs and some `u_pgm` and `u_tx` pins. A repair after antenna repair at global routing stopped with `EST-0104` and is not in the flow, and the ECO stage, which repairs them from the routed parasitics, fails on detours.
 - core_clk skew at ss: 0.649 ns against 0.6 ns on route18, between two `u_pgm` registers (3.304 and 2.655 ns); insertion (3.304 ns) now meets its limit, and ff passes.
 - The ECO stage, whose rerouted nets go round the window's full tiles: 7 of 174 nets on route18's finished route, 11 of 175 on its first route and 7 on route12 (`runs/route18.rst`, `runs/eco12.rst`).
-- `rebuilt` and `record` in route18's run: the script then built the views after the command (now before), and `runs/signoff.csv` holds route12's figures, since route18's run was made without `--record`.
+- `record` in route18's run: `runs/signoff.csv` holds route12's figures, since route18's run was made without `--record`. Its `rebuilt` error came from the script's order, now mended: with route18's views committed, the check passes on route18's folder.
 - Release 1.0 and a `make signoff` run from a clean checkout, which has not been made in one go. Route18's stages took: placement about 45 min and clock tree 13 min (place13), global routing 2 h 11 min at 2 threads (grt17), detailed routing 7 h 48 min with its five antenna rounds (12 and 10 threads), finishing 10 min, and the sign-off script 1 h 36 min at `-j 10` (its DRC 67 min, the views and their checks 16 min), over 12 h in all against the 5 h aimed at; the antenna rounds after detailed routing are the largest part and come from the window's full tiles (`runs/route18.rst`, `runs/gpl19.rst`). `.ci/run` passed on a clean clone of commit 4932eec with an empty HOME in 3,303 s, with the function checks running beside the flow while other runs shared the machine (4,090 s in sequence at 84a909b), against the 20 minutes aimed at. Global placement and placement repair take 70% of it, and the placement check needs the legal placement (`runs/ci17.rst`).
 
 Weaknesses found by reading and not yet covered: a `TIMEOUT` written lower than an open burst's idle count delays that burst's time-out until the 16-bit count wraps (the packer compares for equality; `doc/interface.rst` forbids the write while a burst is open), and a beat that meets a full lane FIFO is dropped without a count (no assertion or test shows the FIFO cannot fill).
@@ -72,8 +72,7 @@ The rows of `signoff/pending` at this commit, verbatim:
 | `dint:electrical` | run route18, the finished layout, whole sign-off: 633 pins over the 1 ns slew limit at ss in each mode (18 at tt, 4 at ff), worst u_asm/u_win/_32887_/B1 and the antenna diode on its net at 2.513 ns, and u_asm/u_win/place27513/X over its capacitance limit at ss (325.1 fF against 198.7 fF), on window cells, antenna diodes, SRAM macro inputs and u_pgm and u_tx; nothing repairs slew after antenna repair at global routing (EST-0104), and the ECO stage that repairs them from the routed parasitics fails on detours (row eco); the macro outputs at ff and the port buffers pass (runs/route18.rst) |
 | `clock_reports` | run route18, the finished layout, with the sign-off's extraction: core_clk skew 0.649 ns at ss against 0.6 ns, between u_pgm/st_wr_data[42] (3.304 ns) and u_pgm/queue[74] (2.655 ns); core_clk insertion 3.304 ns at ss (limit 3.5 ns) and 1.211 ns at ff, skew 0.220 ns at ff, and the lanes and the transmit spread pass at both corners (runs/route18.rst) |
 | `eco` | run route18, the ECO stage on the finished route with the sign-off's extraction: 56 changed cells and 174 nets within the stage's bounds, for slew (the setup miss of -1.188 ns lies beyond its 0.5 ns limit), detailed route clean, but 7 rerouted window nets went round (u_asm/u_win/net22103 from 784.9 to 3,400.5 um, net22616 from 166.3 to 2,218.3 um), so the stage fails and nothing is taken, as on route18's first route (11 detours) and on route12 (7) (runs/route18.rst, runs/eco12.rst) |
-| `rebuilt` | run route18: scripts/signoff.sh of cb1aca2 built the hand-off views after the command, so the check found no built view (build/handoff/dint.lef); the script now builds them first, views/ holds route18's views, and a check of route18's built views against them alone passes (runs/route18.rst) |
-| `record` | run route18: runs/signoff.csv holds route12's figures, written by route12's run with --record, and route18's setup slack (-1.188 against -3.082 ns) and excepted endpoints (11,276 against 11,354) lie beyond their tolerances; route18's run was made without --record (runs/route18.rst) |
+| `dint:record` | run route18: runs/signoff.csv holds route12's figures, written by route12's run with --record, and route18's setup slack (-1.188 against -3.082 ns) and excepted endpoints (11,276 against 11,354) lie beyond their tolerances; route18's run was made without --record (runs/route18.rst) |
 
 The soft channel blockages in `flow/macros.tcl` hold nothing, since the placers of this OpenROAD ignore soft blockages (`runs/grt6.rst`); the channels stayed empty in every placement.
 
