@@ -269,8 +269,8 @@ The antenna rounds took the loop from -1.113 to -1.188 ns and the slew misses at
 
 ``route18/congestion.png`` is the final report's congestion picture of the same database.
 
-ECO stage on the finished route
--------------------------------
+ECO stage on the finished route (route18e2)
+-------------------------------------------
 
 The ECO stage (``flow/eco.tcl`` of cb1aca2, 4 threads, beside the finishing) on the filled database with the sign-off's SPEF, in 60 minutes::
 
