@@ -23,7 +23,8 @@ FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/layout.mk flow/setup.tcl flow/scan.tcl f
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/place.mk flow/hold_fences.tcl flow/release_fences.tcl flow/post_global_place.tcl flow/stitch.tcl flow/detail_place.tcl flow/padding.tcl flow/fences.tcl
 CTS_INPUTS = $(PLACE_INPUTS) flow/route.mk flow/pre_cts.tcl flow/clock_tree.tcl flow/cts.tcl flow/transmit.tcl
 ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route.tcl flow/antenna.tcl flow/loop_split.tcl
-ECO_INPUTS = $(ROUTE_INPUTS) flow/eco.tcl
+DRT_INPUTS = $(ROUTE_INPUTS) flow/detail_route_start.tcl flow/detail_route.tcl
+ECO_INPUTS = $(DRT_INPUTS) flow/eco.tcl
 
 .PHONY: all synth floorplan place cts grt route eco finish parasitics scan-shift four-state clock-reports handoff views signoff report early check-floorplan place-global bench ci clean FORCE
 
@@ -57,6 +58,7 @@ $(BUILD)/stamps/floorplan.sum: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
 $(BUILD)/stamps/place.sum: STAGE_INPUTS = $(PLACE_INPUTS)
 $(BUILD)/stamps/cts.sum: STAGE_INPUTS = $(CTS_INPUTS)
 $(BUILD)/stamps/route.sum: STAGE_INPUTS = $(ROUTE_INPUTS)
+$(BUILD)/stamps/drt.sum: STAGE_INPUTS = $(DRT_INPUTS)
 $(BUILD)/stamps/eco.sum: STAGE_INPUTS = $(ECO_INPUTS)
 
 $(BUILD)/stamps/synth.done: $(BUILD)/stamps/synth.sum
@@ -73,6 +75,11 @@ $(BUILD)/stamps/cts.done: $(BUILD)/stamps/cts.sum
 	@touch $@
 $(BUILD)/stamps/route.done: $(BUILD)/stamps/route.sum
 	$(ORFS) clean_route clean_finish
+	@touch $@
+# detailed routing alone is redone when only its scripts changed; the global routes stay
+$(BUILD)/stamps/drt.done: $(BUILD)/stamps/drt.sum
+	rm -f $(RESULTS)/5_2_*.odb $(RESULTS)/5_3_*.odb $(RESULTS)/5_4_*.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	$(ORFS) clean_finish
 	@touch $@
 # the ECO stage's result stands in for the routed database, which is made again from the fill stage
 $(BUILD)/stamps/eco.done: $(BUILD)/stamps/eco.sum
@@ -95,9 +102,14 @@ cts: place $(BUILD)/stamps/cts.done
 grt: cts $(BUILD)/stamps/route.done
 	$(ORFS) grt
 
+# The antenna rounds after the first detailed route are run by flow/detail_route.tcl, which writes
+# the database after the first route and after each round and prints each step's wall time.
+DRT_SETTINGS = SKIP_ANTENNA_REPAIR_POST_DRT=1 MAX_REPAIR_ANTENNAS_ITER_DRT=5 \
+  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/detail_route_start.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/detail_route.tcl
+
 route: private CORES = $(ROUTE_CORES)
-route: grt
-	$(ORFS) route
+route: grt $(BUILD)/stamps/drt.done
+	$(ORFS) $(DRT_SETTINGS) route
 
 # timing repair on the routed database, from the sign-off's own extraction of it (flow/eco.tcl)
 eco: route $(BUILD)/stamps/eco.done
