@@ -128,6 +128,23 @@ Mutants
 
 The packer of commit 11927fa changed the control draw. Of its mutants, 102 (``dint_pack``: ``resolve`` inverted in the choice of ``tag_now``) drops a truncated burst under the wrong entry and is caught by ``malformed``, whose commit after the truncating runs is refused. Survivor 103 (``dint_pack``: ``spare_last`` inverted in ``spare_keep``) is equivalent. The spare word register fills only while lane 1's head word waits for lane 0's write to the same macro, which lasts at most two cycles, and the only word that can follow within them is the burst's last. A cancel acts on the open burst, and by the time another burst is open and can be cancelled, the spare has been written. The other survivors are 5, 13, 14 and the ``access_strb`` mutant above, now numbered 95.
 
+Formal proof of the ingest path
+-------------------------------
+
+``tests/formal/run.sh`` proves two properties of the two packers and the page manager, wired as in ``dint``, with SymbiYosys (k-induction, yices). Every input of that harness is free, beats in any cycle, table answers, CSR fields and the assembler's returns included, and ``rst_n`` is only held low in the first cycle. The script runs in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Result
+   * - ``wait_limit``: lane 1's word is never refused three cycles in a row
+     - proved, k = 4
+   * - ``queue0``, ``queue1``: no word meets a full word queue in either packer
+     - proved, k = 0 and k = 6
+
+The bound is two because a lane 0 write follows its word by one cycle, the only word that can follow a full word in the next cycle is the burst's one-LLR last word, and a new burst opens two cycles after its tag beat, so lane 0 never writes three cycles running. Covers show that both bounds are reached: lane 1 waits two cycles and both word registers of packer 1 are full at step 203, where lane 0 writes words 39 and 40 of a burst with L = 201 into macro 6. A page manager that also refuses lane 1 in the cycle after every lane 0 write fails ``wait_limit`` at step 9, and the script fails unless it does. The properties bound the wait and do not check that the arbiter refuses lane 1 only on a shared macro. A page manager that refuses lane 1 whenever lane 0 writes passes both, because lane 0's writes are bounded on their own.
+
 Not covered
 -----------
 

@@ -48,6 +48,7 @@ done
   run lint yosys -q -p "$libs read_slang -Werror=implicit-net --top dint $rtl"
   run function signoff run signoff/dint.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
   run model make -j 8 model
+  run formal tests/formal/run.sh build/formal
 ) &
 function_checks=$!
 
@@ -80,7 +81,7 @@ wait "$function_checks" "$flow"
 # results in a fixed order, each with the end of its log
 passed=0
 failed=0
-for name in lint function model global-placement early placement floorplan; do
+for name in lint function model formal global-placement early placement floorplan; do
   echo
   if [ -f "$logs/$name.status" ]; then
     read -r status seconds < "$logs/$name.status"

@@ -69,7 +69,7 @@ Open, each with its figure in `signoff/pending` (all of route18):
 Weaknesses found by reading and not yet covered:
 
 - A `TIMEOUT` written lower than an open burst's idle count delays that burst's time-out until the 16-bit count wraps (the packer compares for equality; `doc/interface.rst` forbids the write while a burst is open).
-- The packer's second word register holds a word only while lane 1's word waits for lane 0's write to the same macro, which the arbiter limits to two cycles; the word queue and the drops rest on that bound, which is argued in `doc/testplan.rst` and checked by assertions in simulation, not proved. No top-level bench run fills that register, so its lines stay uncovered; the ingest unit bench reaches it with both lanes locked to the core clock (`tests/unit/run.sh`).
+- The packer's second word register holds a word only while lane 1's word waits for lane 0's write to the same macro. `tests/formal/run.sh` (in CI) proves by k-induction, with every input of the packers and the page manager free, that this wait never exceeds two cycles and that no word meets a full word queue (`doc/testplan.rst`). The proof does not check that the arbiter refuses lane 1 only on a shared macro. No top-level bench run fills that register, so its lines stay uncovered; the ingest unit bench reaches it with both lanes locked to the core clock (`tests/unit/run.sh`), and the proof's covers reach it at step 203.
 - The clause of EN 301 545-2 that the puncture table and the parity order follow is not named in `doc/interface.rst`, because the standard's text was not at hand to check it.
 
 The rows of `signoff/pending` at this commit, verbatim:
@@ -86,13 +86,14 @@ The soft channel blockages in `flow/macros.tcl` hold nothing, since the placers 
 
 ## Building and testing
 
-The project needs the `signoff` command, Verilator, Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the sky130A PDK with its SRAM macros in `$PDK_ROOT`. `build/` may be a link to a folder elsewhere.
+The project needs the `signoff` command, Verilator, Yosys with read_slang, SymbiYosys with yices, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, and the sky130A PDK with its SRAM macros in `$PDK_ROOT`. `build/` may be a link to a folder elsewhere.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks (`scripts/ci.sh`): `signoff run --only lock,design,bench,mutants,coverage` and the model gate beside the flow, synthesis through detailed placement, `signoff run --early` on the globally placed database, and the placement check on the placed one, each step with its log in `build/ci` |
+| `make ci` | the landing checks (`scripts/ci.sh`): `signoff run --only lock,design,bench,mutants,coverage`, the model gate and the ingest proof (`tests/formal/run.sh`) beside the flow, synthesis through detailed placement, `signoff run --early` on the globally placed database, and the placement check on the placed one, each step with its log in `build/ci` |
 | `make place-global` | synthesis, floorplan and global placement alone, as CI's early check uses it |
 | `make bench` | the twelve bench runs on the RTL through `signoff` |
+| `tests/formal/run.sh` | the proof that lane 1's word waits at most two cycles and that no packer's word queue overflows, with its bad-input case, in SymbiYosys |
 | `tests/unit/run.sh` | the unit benches of the packer, page manager, lane, waveform table and ingest path with Verilator, outside CI |
 | `make -j12 model` | the window sweep at depths 8 to 32 and the storage model |
 | `make place` | ORFS synthesis, floorplan and placement into `build/flow` |
