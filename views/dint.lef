@@ -1543,21 +1543,21 @@ MACRO dint
   END VDD
   OBS
     LAYER nwell ;
-     RECT  0 0 3454.415 2165.79 ;
+     RECT  0 0 3454.415 2165.11 ;
     LAYER pwell ;
-     RECT  0 0 3454.415 2165.79 ;
+     RECT  0 0 3454.415 2165.11 ;
     LAYER li1 ;
-     RECT  0 0 3454.415 2165.79 ;
+     RECT  0 0 3454.415 2165.11 ;
     LAYER met1 ;
-     RECT  0 0 3454.415 2165.79 ;
+     RECT  0 0 3454.415 2165.11 ;
     LAYER met2 ;
-     RECT  0 0 3454.415 2165.79 ;
+     RECT  0 0 3454.415 2165.11 ;
     LAYER met3 ;
-     RECT  0 0 3454.415 2165.79 ;
+     RECT  0 0 3454.415 2165.11 ;
     LAYER met4 ;
-     RECT  0 0 3454.415 2165.79 ;
+     RECT  0 0 3454.415 2165.11 ;
     LAYER met5 ;
-     RECT  0 0 3454.415 2165.79 ;
+     RECT  0 0 3454.415 2165.11 ;
   END
 END dint
 END LIBRARY
