@@ -3,7 +3,7 @@ DINT integration
 
 The ``dint`` block is placed once on the chip, between the burst demodulator array on its west side and the turbo decoder cluster on its east side. It is delivered as a hard block with its own clock trees, scan chains and power grid. Its ports and registers are stated in the DINT interface, and its design in the DINT specification.
 
-The block is not signed off. The figures below are those of run route12 and its whole sign-off run (run record of route12), unless another source is named; the core clock insertion and the Status section give those of run route18, the newest routed layout and its whole sign-off (run record of route18). Route12 misses setup at ss, ``core_clk`` skew at ss, hold at two endpoints at ff, slew and capacitance on the window's nets and two port buffers, as listed under Status, so each of its figures will be replaced by the figure of the release run. Figures marked as estimates rest on the SRAM macros' timing view, which exists for the typical corner only and is used at every corner.
+The block is not signed off. The figures below are those of run route12 and its whole sign-off run (run record of route12), unless another source is named; the core clock insertion and the Status section give those of run route21, the newest routed layout and its whole sign-off (run record of route21). Route12 misses setup at ss, ``core_clk`` skew at ss, hold at two endpoints at ff, slew and capacitance on the window's nets and two port buffers, as listed under Status, so each of its figures will be replaced by the figure of the release run. Figures marked as estimates rest on the SRAM macros' timing view, which exists for the typical corner only and is used at every corner.
 
 Outline
 -------
@@ -229,7 +229,7 @@ Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The constrain
 Core clock insertion
 ^^^^^^^^^^^^^^^^^^^^
 
-The neighbouring blocks balance their trees to the ``core_clk`` insertion below, measured by ``scripts/clock_report.tcl`` from the ``core_clk`` pin to every flop and macro clock pin of the final layout, with the sign-off's extraction at each corner and the derates of the constraints. The tree reaches 13,858 flops and 18 macro clock pins. The figures are estimates, because they include the macro clock pins.
+The neighbouring blocks balance their trees to the ``core_clk`` insertion below, measured by ``scripts/clock_report.tcl`` from the ``core_clk`` pin to every flop and macro clock pin of the final layout, with the sign-off's extraction at each corner and the derates of the constraints. The tree reaches 14,011 flops and 18 macro clock pins. The figures are estimates, because they include the macro clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -239,19 +239,19 @@ The neighbouring blocks balance their trees to the ``core_clk`` insertion below,
      - ff
      - Limit
    * - Insertion, latest arrival
-     - 3.304 ns
-     - 1.211 ns
+     - **3.823 ns**
+     - 1.376 ns
      - 3.5 ns at ss
    * - Earliest of the late arrivals
-     - 2.655 ns
-     - 0.991 ns
+     - 3.313 ns
+     - 1.208 ns
      -
    * - Skew
-     - **0.649 ns**
-     - 0.220 ns
+     - 0.510 ns
+     - 0.168 ns
      - 0.6 ns
 
-These are run route18's figures (run record route18), its final layout with the sign-off's extraction; route12's were 3.631 and 1.292 ns of insertion and 0.832 and 0.289 ns of skew. At ss and at ff the latest pin is ``u_pgm/st_wr_data[42]``, and the earliest of the late arrivals is ``u_pgm/queue[74]`` at ss and ``u_pgm/queue[322]`` at ff. Route18 meets the insertion limit at ss and misses the skew limit there by 0.049 ns, so the neighbours must not take these figures as final: the release run's replace them.
+These are run route21's figures (run record route21), its final layout with the sign-off's extraction; route18's were 3.304 and 1.211 ns of insertion and 0.649 and 0.220 ns of skew. At ss the latest pin is ``u_asm/u_win/g_couple[7].onehot_q[47]`` and the earliest of the late arrivals ``u_pgm/st_wr_addr[5]``; at ff they are ``u_pgm/st_wr_data[41]`` and ``u_asm/g_ctx[0].pages_q[17]``. Route21 meets the skew limit and misses the insertion limit at ss by 0.323 ns, so the neighbours must not take these figures as final: the release run's replace them.
 
 Transmit clock
 ^^^^^^^^^^^^^^
@@ -435,12 +435,12 @@ Every chain shifts on the rising edge of its clock with no inversion. In the shi
    * - ``rx0_*``, ``rx1_*``, ``tx_*``, ``apb_*``
      - 16 ns on each side for the tester
 
-The block is reset as in Resets and bring-up before functional use after scan. In route12 ``scan_in[5]`` and ``scan_out[2]`` reach logic with no port buffer between; the flow now buffers every port at stitching, and route18 has a buffer on every port.
+The block is reset as in Resets and bring-up before functional use after scan. In route12 ``scan_in[5]`` and ``scan_out[2]`` reach logic with no port buffer between; the flow now buffers every port at stitching, and route21 has a buffer on every port.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below to ``build/handoff/`` from the final layout and the sign-off's extraction of it at each corner (``make parasitics``), and then reads each view back (``scripts/check_views.sh``). ``make views RESULTS=... PARASITICS=...`` does the same for another run's results. No view is edited by hand, and the views stay preliminary until the block signs off. The LEF and the three timing models of run route18 are kept in ``views/`` (run record route18); those of route12 were read back in run handoff12.
+``make handoff`` writes the views below to ``build/handoff/`` from the final layout and the sign-off's extraction of it at each corner (``make parasitics``), and then reads each view back (``scripts/check_views.sh``). ``make views RESULTS=... PARASITICS=...`` does the same for another run's results. No view is edited by hand, and the views stay preliminary until the block signs off. The LEF and the three timing models of run route21 are kept in ``views/`` (run record route21); those of route12 were read back in run handoff12.
 
 .. list-table::
    :header-rows: 1
@@ -464,43 +464,43 @@ Hand-off views
 
 Each timing model is written in a session of its own at one corner, from the functional constraints without their driving cells. The models leave out the OCV derates of the constraints, because ``write_timing_model`` sets them aside, so chip timing must derate the block's instance itself. ``txclk`` and the ``tx_*`` outputs are timed from ``core_clk`` in the models, because Liberty cannot describe a clock generated on an output port, and each ``txclk`` edge arc keeps only the transition that the clock makes. ``scan_en`` and ``test_mode`` have no arcs, since they are held at 0 in the functional mode. The arcs through the SRAM macros in every model are estimates.
 
-The read-back checks compare the LEF with the routed layout (outline, and each pin with its use, direction, layers, sides and shapes), read each SDC alone on ``dint.v`` and fail on any warning, and compare each timing model at its corner with the block's own timing on the same SPEF, for setup and hold at every input and clock-to-output at every output, within 1 ps. On route12 every check passed: 172 of 172 pins, 646 arcs a corner with the largest difference 0.6 ps. On route18 every check passed as well, with the largest difference 0.6 ps at ss, 0.5 ps at tt and 0.3 ps at ff.
+The read-back checks compare the LEF with the routed layout (outline, and each pin with its use, direction, layers, sides and shapes), read each SDC alone on ``dint.v`` and fail on any warning, and compare each timing model at its corner with the block's own timing on the same SPEF, for setup and hold at every input and clock-to-output at every output, within 1 ps. On route12 every check passed: 172 of 172 pins, 646 arcs a corner with the largest difference 0.6 ps. On route21 every check passed as well, with the largest difference 0.6 ps at ss, 0.4 ps at tt and 0.3 ps at ff.
 
 The flow reads two copies of the SRAM views, which the Makefile derives from the kit's files in the build. The Liberty copy drops the 0.04 ns ``max_transition`` of the kit's view on the ``addr0``, ``addr1`` and ``wmask0`` pins, which no HD cell meets on a routed net and which stops repair at the slow corner; the constraints' 1.0 ns limit holds these pins instead. The LEF copy gives every input pin ``ANTENNAGATEAREA 0.06``, under half the smallest input gate area of the HD library (0.126 µm²), because the kit's macro LEFs carry no antenna figures. The kit has only a typical view of the macros (TT, 1.8 V, 25 C), used at every corner, and the constraints derate the macros' delays by 10% at every corner (1.10 late, 0.90 early) on top of the 5% OCV derate. That 10% is a margin set in the constraints, not a characterized figure, so every figure through the macros (their read paths, the core_clk figures that include their clock pins, their output capacitance at ff, the model arcs through them, and the power and IR drop) is an estimate.
 
 Status
 ------
 
-Route18 was routed clean and taken through a whole sign-off (``scripts/signoff.sh``: ``signoff run signoff/dint.toml``, the own scripts and the views), whose command ended ``SIGNOFF FAIL``. Its RTL predates the packer of commit 11927fa, whose layout has been globally routed (route20c) but not routed in detail, so the views in ``views/`` and the figures of these notes are route18's. The misses that remain in route18's layout are these; route12's are given beside them.
+Route21 was routed clean and taken through a whole sign-off (``scripts/signoff.sh --record``: ``signoff run signoff/dint.toml``, the own scripts and the views), whose command ended ``SIGNOFF FAIL``. Its RTL is that of the head, with the packer of commit 11927fa and the page search of 342f1aa, and the views in ``views/`` are route21's. The misses that remain in route21's layout are these; route18's, of the RTL before the packer, are given beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
+     - Route21
      - Route18
-     - Route12
      - Limit
    * - Setup, functional mode at ss
-     - −1.188 ns at 199 endpoints, the worst in the window's select-and-mark loop
-     - −3.082 ns at 208 endpoints
+     - −2.107 ns at 195 endpoints, the worst in the window's select-and-mark loop
+     - −1.188 ns at 199 endpoints
      - 0 ns
    * - Hold, functional and shift modes
+     - met at every corner, +0.025 ns at ff
      - met at every corner, +0.013 ns at ff
-     - −0.010 ns at 2 endpoints at ff
      - 0 ns
    * - ``core_clk`` insertion and skew at ss (own report, sign-off extraction)
+     - 3.823 ns and 0.510 ns
      - 3.304 ns and 0.649 ns
-     - 3.631 ns and 0.832 ns
      - 3.5 ns and 0.6 ns
    * - Slew and capacitance
-     - 633 pins over the slew limit at ss (18 at tt, 4 at ff) and one output over its capacitance limit at ss, on window cells, antenna diodes, SRAM macro inputs and some ``u_pgm`` and ``u_tx`` pins; the SRAM read-data outputs pass at ff
-     - 1,216 and 18 at ss, two SRAM outputs at ff
+     - 921 pins over the slew limit at ss (9 at tt, none at ff) and two outputs over their capacitance limit at ss, the worst on the window's nets; the SRAM read-data outputs pass at ff
+     - 633 and 1 at ss
      - 1 ns, Liberty limits
    * - Port buffers
      - one on every port
-     - none on ``scan_in[5]`` and ``scan_out[2]``
+     - one on every port
      - one on every port
 
-Route18's run passed DRC, LVS, routing, antenna, grid, IR, power and clocks among its 27 passing checks; its ``rebuilt`` check failed because the script then built the views after the command, and its ``record`` check because ``runs/signoff.csv`` holds route12's figures. The own clock reports, the scan shift simulation through all eight chains and the four-state simulation after reset were run on route18's final layout: the clock report fails on the skew at ss and passes at ff, and both simulations pass. The figures of the other sections (scan chain lengths, transmit delay cell, power and IR) are route12's unless named.
+Route21's run passed DRC, LVS, routing, antenna, grid, IR, power and clocks among its 27 passing checks; its ``rebuilt`` check failed because ``views/`` then held route18's views, and its ``record`` check only on a pending row that the run itself had emptied. The own clock reports, the scan shift simulation through all eight chains and the four-state simulation after reset were run on route21's final layout: the clock report fails on the insertion at ss and passes at ff, and both simulations pass. The figures of the other sections (scan chain lengths, transmit delay cell, power and IR) are route12's unless named.
 
-The ECO stage ran on route12 (run eco12) and on route18 and failed its detour check both times, so nothing from it is in either layout. The hand-off views of route12 were written and read back (run handoff12); they have not been checked with the block in a chip. The release run has not been made.
+The ECO stage ran on route12 (run eco12) and on route18 and failed its detour check both times, so nothing from it is in either layout, and it was not part of route21's run. The hand-off views of route12 were written and read back (run handoff12); they have not been checked with the block in a chip. The release run has not been made.

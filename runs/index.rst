@@ -666,3 +666,14 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - n/a
      - n/a
      - ``route20.rst``
+   * - route21
+     - 223f478 (route stage) on route20c, finished and signed off with 0188584
+     - routed clean with four antenna rounds, finished, whole sign-off (``SIGNOFF FAIL``: slack, electrical open)
+     - -2.107
+     - -284
+     - +0.025
+     - 0
+     - pass
+     - 84,051
+     - 1,092,200
+     - ``route21.rst``

@@ -1,5 +1,5 @@
 Runs route20 and route20b: the packer that takes every beat, placed and globally routed
-=====================================================================================
+======================================================================================
 
 Issue 24 changed the ingest RTL at commit 11927fa. The packer takes a lane beat in every core cycle, with its tag look-up pipelined and a second word register per lane, and the page manager searches the free map of the same cycle instead of waiting for a fresh search. Route20 took that RTL through ``make grt NUM_CORES=8`` in an empty build folder, with the flow of route18 unchanged.
 
@@ -125,3 +125,5 @@ Route20c is commit ceba6f6 (the RTL of 342f1aa with the die fixed) through ``mak
      - 3.515, 3.132
 
 The stage ended with hold at +0.02 ns, 3 nets (4 pins) over the antenna ratio, and 10,167 diodes and 1,527 jumpers in the lines of its antenna repairs (GRT-0015, GRT-0302). It took 1 h 12 min at 8 threads, and the run from synthesis to the end of global routing took 1 h 57 min. Route18's global routes (grt17a) ended at -0.280 ns, TNS -3.37 ns, with no antenna net, so route20c's are 0.54 ns worse on the loop. Detailed routing was not started, because the session could not hold route18's 7 h 48 min route stage, and the loop is short of the +0.3 ns at which detailed routing should start.
+
+Route21 (``route21.rst``) later routed route20c's global routes in detail and took them through a whole sign-off.
