@@ -1,5 +1,5 @@
 Runs route20 and route20b: the packer that takes every beat, placed and globally routed
-======================================================================================
+=======================================================================================
 
 Issue 24 changed the ingest RTL at commit 11927fa. The packer takes a lane beat in every core cycle, with its tag look-up pipelined and a second word register per lane, and the page manager searches the free map of the same cycle instead of waiting for a fresh search. Route20 took that RTL through ``make grt NUM_CORES=8`` in an empty build folder, with the flow of route18 unchanged.
 
