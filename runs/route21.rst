@@ -125,7 +125,17 @@ The own scripts on the final netlist and layout: the scan shift through all eigh
    transmit clock-to-pin spread          0.343    1.000  PASS
    (ff) core_clk insertion 1.376, skew 0.168 PASS; lanes 0.023 / 0.434 and 0.021 / 0.458 PASS; transmit 0.110 PASS
 
-The skew now meets its limit at ss (route18: 0.649 ns), but the insertion misses it by 0.323 ns at the window's couple registers, whose gated branches come out latest, as in route12. The core_clk tree's worst pin slew at ss is 0.820 ns (``core_clk_leaf_2268/A``). Why these branches come out 0.5 ns later than route18's was not looked into.
+The skew now meets its limit at ss (route18: 0.649 ns), but the insertion misses it by 0.323 ns at the window's couple registers, whose gated branches come out latest, as in route12. The core_clk tree's worst pin slew at ss is 0.820 ns (``core_clk_leaf_2268/A``). The clock path to the latest pin, reported without the constraints' derates (3.459 ns)::
+
+   core_clk_root_1/X (clkbuf_16)                       0.472   13.953
+   core_clk_delay_254/X (clkdlybuf4s25_2)              0.617   14.570
+   u_asm/u_win/g_couple[7].u_icg/u_cell/GCLK (sdlclkp_4) 0.403 14.973
+   core_clk_region_96/X (clkbuf_16, 26 loads, 260 fF)  0.501   15.475
+   core_clk_delay_588/X (clkbuf_2)                     0.374   15.849
+   core_clk_group_778/X (clkbuf_16, 1 load, 268 fF)    0.453   16.301
+   core_clk_leaf_2139/X (clkbuf_8)                     0.488   16.789
+
+The branch carries two balancing stages, one before the gate and one after its region buffer, and its group buffer drives 268 fF of wire into a single leaf buffer, so the leaf stands far from its group. Why the branch comes out 0.5 ns later than route18's latest was not looked into further.
 
 Not run
 -------
