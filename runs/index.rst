@@ -677,3 +677,14 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 84,051
      - 1,092,200
      - ``route21.rst``
+   * - route21e
+     - ECO stage (``flow/eco.tcl`` of 833290f) on route21's filled route
+     - ECO route clean, stage failed on 6 detours, nothing taken
+     - -2.107 (before)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 77 changed
+     - n/a
+     - ``route21.rst``

@@ -137,7 +137,31 @@ The skew now meets its limit at ss (route18: 0.649 ns), but the insertion misses
 
 The branch carries two balancing stages, one before the gate and one after its region buffer, and its group buffer drives 268 fF of wire into a single leaf buffer, so the leaf stands far from its group. Why the branch comes out 0.5 ns later than route18's latest was not looked into further.
 
+ECO stage
+---------
+
+``runs/route21/eco.sh`` ran the ECO stage (``flow/eco.tcl``, 8 threads) on the filled database with the sign-off's extraction of it (``signoff run --only parasitics -D routed=5_3_fillcell``) after the whole sign-off, in 15 min::
+
+   dint eco before: worst setup -2.107 ns, worst hold 0.025 ns, 921 slew and 2 capacitance misses
+   dint eco: setup miss -2.107 ns is deeper than the ECO limit of 0.50 ns and is left alone
+   [INFO RSZ-0034] Found 101 slew violations.
+   [INFO RSZ-0036] Found 1 capacitance violations.
+   [INFO RSZ-0039] Resized 56 instances.
+   [INFO RSZ-0038] Inserted 21 buffers in 101 nets.
+   dint eco: 77 changed cells, 202 nets to route again (bounds 250 and 1000)
+   dint eco: longest rerouted net before u_asm/u_win/net22890, 2304.6 um
+   dint eco: longest rerouted net after u_asm/u_win/net22890, 2322.4 um
+   dint eco: detour on u_asm/u_win/net29954, 391.4 um against 226.9 um
+   dint eco: detour on u_asm/u_win/net29977, 1210.3 um against 736.4 um
+   dint eco: detour on net36246, 2060.3 um against 913.8 um
+   dint eco: detour on net36247, 628.4 um against 393.4 um
+   dint eco: detour on net36255, 1271.4 um against 618.6 um
+   dint eco: detour on net36257, 1319.5 um against 632.6 um
+   Error: eco.tcl, 365 dint eco: 6 rerouted nets went round, see 5_4_eco_routed.odb
+
+The stage stayed within its bounds but failed its detour check, as on route18 (7 detours) and route12 (7), so nothing from it was taken and the signed-off layout is the one without it. The resizer counted 101 nets with slew misses where the sign-off counts 921 pins, as on route18 (74 against 633); why it sees so few was not looked into.
+
 Not run
 -------
 
-The ECO stage was not part of this run, since it would have changed the layout after the sign-off had started. It was started afterwards on the filled database, beside the records (below, if it ended in the session). A ``make signoff`` from a clean checkout in one go was not run: its stages as measured take 1 h 57 min to the end of global routing at 8 threads (route20c), 2 h 2 min for the route stage and fill at 14, 8 min for finishing and 1 h 13 min for the sign-off script, 5 h 20 min in all against the 5 h aimed at.
+The ECO stage was not part of the signed-off run, since it would have changed the layout after the sign-off had started; it ran afterwards (above). A ``make signoff`` from a clean checkout in one go was not run: its stages as measured take 1 h 57 min to the end of global routing at 8 threads (route20c), 2 h 2 min for the route stage and fill at 14, 8 min for finishing and 1 h 13 min for the sign-off script, 5 h 20 min in all against the 5 h aimed at.

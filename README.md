@@ -13,7 +13,7 @@ At the head of the repository:
 - The route stage runs the antenna rounds after the first detailed route in `flow/detail_route.tcl`, which writes the database after the first route and after each round and prints each step's wall time, and detailed routing has a stage stamp of its own, so a change to it keeps the global routes (commit 223f478). Route21's route stage took 2 h 1 min at 14 threads: the first route 1 h 19 min (22 iterations from 87,917 violations), then four antenna rounds (230, 32, 4 and 1 nets; 500 diodes) of 17, 9, 9 and 4 min. Route18's took 7 h 48 min at 12 and 10 threads. What in route20c's placement makes the router's work lighter was not measured.
 - The window's select-and-mark loop lost 1.28 ns from the end of global routing (-0.823 ns, route20c) to the routed layout (-2.107 ns), against 0.83 ns for route18 (-0.280 to -1.113 ns at its first route). The worst path has 29 cells after its launching register, 13 of them buffers, and several of its nets carry 160 to 456 fF (`runs/route21.rst`). On route18 the window's nets came out 15% heavier than the global-routing estimate, while the rest of the block matched it within 0.3%, and setup repair at global routing on wires 15% heavier (trial grt19) ended global routing 0.46 ns worse, so it was not taken (`runs/route18.rst`, `runs/gpl19.rst`).
 - Stronger timing weights in the global placer, and the loop's own cells without padding, left the loop's cells where they were (trials gpl19w and gpl19c). A shorter form of the loop (run dr3, `runs/dr3.rst`) gained 0.51 ns at placement for 5,932 more cells and was not taken; a clock root shared by the window's gated and ungated registers (run clk18) and a placement without the global placer's buffers (place15) were not taken either.
-- The ECO stage has bounds (250 changed cells, 1,000 rerouted nets) and a detour check. On route18's finished route it changed 56 cells and 174 nets for slew and left the setup miss, beyond its 0.5 ns limit, alone; its route was clean, but 7 rerouted window nets went round the window, so the stage failed and nothing was taken, as on route12 (`runs/eco12.rst`) and on route18's first route. It was not part of route21's run.
+- The ECO stage has bounds (250 changed cells, 1,000 rerouted nets) and a detour check. Run after route21's sign-off on its filled route, it changed 77 cells and 202 nets for slew and capacitance and left the setup miss, beyond its 0.5 ns limit, alone; its route was clean, but 6 rerouted nets went round (`net36246` from 913.8 to 2,060.3 um), so the stage failed and nothing was taken, as on route18 (7 detours) and route12 (`runs/eco12.rst`).
 - `tests/formal/run.sh` proves that lane 1's word waits at most two cycles and that no packer's word queue overflows, and it runs in CI.
 
 ## Targets and results
@@ -56,9 +56,9 @@ Closed: the specification, the interface with the outcome wherever requests meet
 Open, each with its figure in `signoff/pending`:
 
 - Setup of the window's select-and-mark loop at ss (DR2): -2.107 ns on route21's finished layout (route18, of the RTL before issue 24: -1.188 ns). Global routing of the same database was at -0.823 ns (route20c), short of the +0.3 ns at which detailed routing should start, and routing then cost the loop 1.28 ns in the buffers and cells that drive the window's routed nets (`runs/route21.rst`). The loop's logic is 8.6 ns, and placement adds about 4 ns of loaded cells and buffers (`runs/place13.rst`). Tried and not taken: a shorter form of the loop (dr3), a clock root shared by the window's registers (clk18), stronger placer weights and an unpadded loop (gpl19w, gpl19c), and setup repair at global routing on heavier wires (grt19) (`runs/gpl19.rst`). The loop's cells span the window, and half of the window's routed wire is driven by the loop's own cells and the cells it shares with the other registers, a third by the capture side, so what remains is to shorten the loop in logic or to shrink the window's wiring by architecture.
-- Slew and capacitance: 921 slew misses and 2 capacitance misses at ss on route21, the worst on the window's nets. A repair after antenna repair at global routing stopped with `EST-0104` and is not in the flow, and the ECO stage, which repairs them from the routed parasitics, failed on detours on route18 and route12.
+- Slew and capacitance: 921 slew misses and 2 capacitance misses at ss on route21, the worst on the window's nets. A repair after antenna repair at global routing stopped with `EST-0104` and is not in the flow, and the ECO stage, which repairs them from the routed parasitics, failed on detours on route21, route18 and route12.
 - core_clk insertion at ss: 3.823 ns against 3.5 ns on route21, at the window's couple registers, whose gated branches come out latest; the skew (0.510 ns) meets its limit, and ff passes. Route18 met the insertion (3.304 ns) and missed the skew (0.649 ns).
-- The ECO stage, whose rerouted nets go round the window's full tiles: 7 of 174 nets on route18's finished route, 11 of 175 on its first route and 7 on route12 (`runs/route18.rst`, `runs/eco12.rst`).
+- The ECO stage, whose rerouted nets go round the window's full tiles: 6 of 202 nets on route21's filled route, 7 of 174 on route18's finished route and 7 on route12 (`runs/route21.rst`, `runs/route18.rst`, `runs/eco12.rst`).
 - Release 1.0 and a `make signoff` run from a clean checkout, which has not been made in one go. Route21's stages took 1 h 57 min from synthesis to the end of global routing at 8 threads (route20c), 2 h 2 min for the route stage and fill at 14 threads, 8 min for finishing and 1 h 13 min for the sign-off script at `-j 10` (its DRC 41 min), 5 h 20 min in all against the 5 h aimed at (`runs/route21.rst`). `.ci/run` passed on a clean clone of commit b24f90d with an empty HOME in 1,853 s (8 of 8 steps, the ingest proof among them), beside route21's antenna rounds and finishing, against the 20 minutes aimed at; global placement took 1,111 s of it, and the placement check needs the legal placement (`runs/ci17.rst`).
 
 Weaknesses found by reading and not yet covered:
@@ -74,7 +74,7 @@ The rows of `signoff/pending` at this commit, verbatim:
 | `dint:slack` | run route21, the finished layout of the RTL of 342f1aa, whole sign-off: setup at ss in func -2.107 ns, 195 of 31,823 endpoints, TNS -284 ns, the worst in the window's select-and-mark loop (DR2, u_asm/u_win/g_couple[7].pend_q[2] to g_couple[0].wait2_q[4]); met at tt (+1.578 ns) and ff (+1.687 ns) and in shift; hold met in both modes at every corner, +0.025 ns at ff. The loop was -0.823 ns at the end of global routing (route20c) and lost 1.28 ns in detailed routing, in the buffers and cells that drive the window's routed nets (runs/route21.rst); route18, of the RTL before issue 24, ended at -1.188 ns. Tried and not taken: a shorter loop (dr3), a clock root shared by the window's registers (clk18), stronger placer weights and an unpadded loop (gpl19w, gpl19c), setup repair at global routing on heavier wires (grt19) (runs/gpl19.rst) |
 | `dint:electrical` | run route21, the finished layout, whole sign-off: 921 pins over the 1 ns slew limit at ss in each mode (9 at tt, none at ff), worst u_asm/u_win/_31956_/A at 2.005 ns, and 2 pins over their capacitance limit at ss (u_asm/u_win/place29954/X 507.5 fF against 495.3 fF, u_asm/u_win/_26773_/Y 171.1 fF against 167.6 fF); nothing repairs slew after antenna repair at global routing (EST-0104), and the ECO stage that repairs them from the routed parasitics is open (row eco); the macro outputs at ff and the port buffers pass (runs/route21.rst) |
 | `clock_reports` | run route21, the finished layout, with the sign-off's extraction: core_clk insertion 3.823 ns at ss against 3.5 ns, at u_asm/u_win/g_couple[7].onehot_q[47]; core_clk skew 0.510 ns at ss and 0.168 ns at ff, insertion 1.376 ns at ff, and the lanes and the transmit spread pass at both corners (runs/route21.rst) |
-| `eco` | run route18, the ECO stage on the finished route with the sign-off's extraction: 56 changed cells and 174 nets within the stage's bounds, for slew (the setup miss of -1.188 ns lies beyond its 0.5 ns limit), detailed route clean, but 7 rerouted window nets went round (u_asm/u_win/net22103 from 784.9 to 3,400.5 um, net22616 from 166.3 to 2,218.3 um), so the stage fails and nothing is taken, as on route18's first route (11 detours) and on route12 (7) (runs/route18.rst, runs/eco12.rst) |
+| `eco` | run route21, the ECO stage on the filled route with the sign-off's extraction: 77 changed cells and 202 nets within the stage's bounds, for slew and capacitance (the setup miss of -2.107 ns lies beyond its 0.5 ns limit), detailed route clean, but 6 rerouted nets went round (net36246 from 913.8 to 2,060.3 um, u_asm/u_win/net29977 from 736.4 to 1,210.3 um), so the stage fails and nothing is taken, as on route18 (7 detours) and route12 (7) (runs/route21.rst, runs/route18.rst, runs/eco12.rst) |
 
 The soft channel blockages in `flow/macros.tcl` hold nothing, since the placers of this OpenROAD ignore soft blockages (`runs/grt6.rst`); the channels stayed empty in every placement.
 
@@ -119,4 +119,4 @@ The split of the window loop's worst path into clock-to-output, cells, wires and
 | `doc/` | specification, interface, unit boundaries, integration notes and review table |
 | `runs/` | the run table and the record of each run that decided something |
 
-The scripts under `runs/` ran one run each, outside the build and CI, and each record names its commit: route18's detailed routing, antenna rounds, ECO and finishing (`runs/route18/`, at 14273b0 and cb1aca2), whose ECO stage is still `flow/eco.tcl`, and route21's finishing and sign-off (`runs/route21/after.sh` at b24f90d, with the worktree at 0188584).
+The scripts under `runs/` ran one run each, outside the build and CI, and each record names its commit: route18's detailed routing, antenna rounds, ECO and finishing (`runs/route18/`, at 14273b0 and cb1aca2), whose ECO stage is still `flow/eco.tcl`, and route21's finishing and sign-off (`runs/route21/after.sh` at b24f90d, with the worktree at 0188584) and its ECO stage (`runs/route21/eco.sh`, with the worktree at 833290f).
