@@ -136,6 +136,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+global_route -start_incremental
 
 # core_clk insertion
 # The tree is balanced at placement to its latest leaf, and routed it came out 3.3 to 3.8 ns late at
@@ -268,25 +269,10 @@ foreach {stage cell} $clock_plan {
 }
 puts "dint eco clock: [expr {[llength $clock_plan] / 2 - $removed_stages}] stages resized, $removed_stages removed"
 
-# Global routing routes only the nets without wires and guides, so a net to be routed again loses
-# both, once the repairs are done. The clock nets changed above keep theirs until then: a net
-# routed globally in this session makes the resizer build every buffer tree from global routes,
-# which stopped on nets without one (RSZ-0074 in a trial).
-proc dint_unroute {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-}
-
-# The estimates from global routes stand only for the nets that the repairs change; every other net
-# keeps the sign-off's extraction. Global routing here routes no net, since every net has its wire,
-# but without it the resizer stopped in a trial (RSZ-0074) and with no global router at all it
-# crashed on a pin swap.
-global_route -allow_congestion
-estimate_parasitics -global_routing
+# Estimates from placement stand only for the nets that the repairs change; every other net keeps
+# the sign-off's extraction. With estimates from global routes the resizer stopped on nets that
+# the incremental router had not routed (RSZ-0074 in trials).
+estimate_parasitics -placement
 foreach {corner spef} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
   read_spef -corner $corner $spef_dir/$spef
 }
@@ -318,8 +304,8 @@ if {$repair_electrical} {
   repair_design
 }
 if {$repair_setup} {
-  # Taking a buffer out merges two nets, which the global router of this session does not hold
-  # (GRT-0013 in a trial), so buffers stay.
+  # Taking a buffer out merges two nets, whose routes the incremental router of this session does
+  # not hold (GRT-0013 and GRT-0703 in trials), so buffers stay.
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
 # the clock changes and the setup repair move hold, so it is repaired whatever it was before
@@ -432,13 +418,14 @@ proc dint_longest {lengths} {
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 set routed [lsearch -all -inline -not [lmap net $touched {expr {[$net getWire] eq "NULL" ? "" : $net}}] {}]
 set length_before [dint_routed_lengths $routed $::env(REPORTS_DIR)/5_4_eco_length_before.csv]
-foreach net $touched {
-  dint_unroute $net
+foreach net $routed {
+  odb::dbWire_destroy [$net getWire]
 }
 
 # The window's tiles are full, so the rerouted nets may share a tile over its capacity. The
-# detailed router clears that.
-global_route -allow_congestion
+# detailed router clears that. Routed in full instead of incrementally, trial eco22a's nets went
+# round the window (475 of 2,685 over the detour limit).
+global_route -end_incremental -allow_congestion
 
 set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $::env(NUM_CORES)}]
 set_thread_count $threads
