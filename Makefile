@@ -24,7 +24,7 @@ PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/place.mk flow/hold_fences.tcl flow/relea
 CTS_INPUTS = $(PLACE_INPUTS) flow/route.mk flow/pre_cts.tcl flow/clock_tree.tcl flow/cts.tcl flow/transmit.tcl
 ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route.tcl flow/antenna.tcl flow/loop_split.tcl
 DRT_INPUTS = $(ROUTE_INPUTS) flow/detail_route_start.tcl flow/detail_route.tcl
-ECO_INPUTS = $(DRT_INPUTS) flow/eco.tcl scripts/clock_arrivals.tcl
+ECO_INPUTS = $(DRT_INPUTS) flow/eco.tcl
 
 .PHONY: all synth floorplan place cts grt route eco finish parasitics scan-shift four-state clock-reports handoff views signoff report early check-floorplan place-global bench ci clean FORCE
 

@@ -503,4 +503,4 @@ Route21 was routed clean and taken through a whole sign-off (``scripts/signoff.s
 
 Route21's run passed DRC, LVS, routing, antenna, grid, IR, power and clocks among its 27 passing checks; its ``rebuilt`` check failed because ``views/`` then held route18's views, and its ``record`` check only on a pending row that the run itself had emptied. The own clock reports, the scan shift simulation through all eight chains and the four-state simulation after reset were run on route21's final layout: the clock report fails on the insertion at ss and passes at ff, and both simulations pass. The figures of the other sections (scan chain lengths, transmit delay cell, power and IR) are route12's unless named.
 
-The ECO stage ran on route12 (run eco12), route18 and route21 and failed its detour check each time, so nothing from it is in any of these layouts. The hand-off views of route12 were written and read back (run handoff12); they have not been checked with the block in a chip. The release run has not been made.
+The ECO stage ran on route12 (run eco12), route18 and route21 and failed its detour check each time, so nothing from it is in any of these layouts. Four ECO trials on route21 for the ``core_clk`` insertion and setup (runs eco22a to eco22d) were not taken either; the one that changed the clock tree alone brought the insertion at ss to 3.696 ns and the skew to 0.702 ns (run record eco22). The hand-off views of route12 were written and read back (run handoff12); they have not been checked with the block in a chip. The release run has not been made.

@@ -1,12 +1,13 @@
 # ECO stage on the routed database (5_3_fillcell.odb, detailed routing and fill cells done).
 # Timing at both corners from the sign-off's own extraction of the routed layout (one SPEF a corner,
-# DINT_ECO_SPEF_DIR). The core_clk tree's delay stages are cut back to the insertion limit, and
-# where slew, capacitance, setup or hold is missed, the resizer repairs it; the changed cells are
-# legalized and only the nets whose pins changed or moved are routed again. The result is
-# 5_4_eco.odb, which the flow copies to 5_route.odb ahead of the finishing stage.
-# The stage fails when its changes pass ECO_MAX_CELLS changed cells (default 1500) or ECO_MAX_NETS
-# rerouted nets (default 6000), or when a rerouted net comes out longer than 1.5 times its length
-# before the ECO (or than a spanning tree over its pins, where that is longer) plus 25 um.
+# DINT_ECO_SPEF_DIR); where slew, capacitance, setup or hold is missed, the resizer repairs it, the
+# changed cells are legalized and only the nets whose pins changed or moved are routed again. The
+# result is 5_4_eco.odb, which the flow copies to 5_route.odb ahead of the finishing stage.
+# An ECO changes few cells. A setup miss deeper than ECO_LIMIT (ns, default 0.5) is left alone, and
+# the stage fails when its changes pass ECO_MAX_CELLS changed cells (default 250) or ECO_MAX_NETS
+# rerouted nets (default 1000), or when a rerouted net comes out longer than 1.5 times its length
+# before the ECO (or its pins' bounding box, for a new net) plus 25 um. Repairs that large belong in
+# the placement or routing stages.
 # Extraction is not run in this session: in run route10 it reordered the database's wires, and the
 # detailed router then stopped on 206 of them as non-orthogonal (DRT-1010).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -32,8 +33,9 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 # With a hold margin of 0.05 ns, route12's ECO put 116 hold buffers into the window for two endpoints
 # that missed by 0.010 ns, and its detailed route then stalled on 50 violations.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02}]
-set max_cells [expr {[info exists ::env(ECO_MAX_CELLS)] ? $::env(ECO_MAX_CELLS) : 1500}]
-set max_nets [expr {[info exists ::env(ECO_MAX_NETS)] ? $::env(ECO_MAX_NETS) : 6000}]
+set limit [expr {[info exists ::env(ECO_LIMIT)] ? $::env(ECO_LIMIT) : 0.5}]
+set max_cells [expr {[info exists ::env(ECO_MAX_CELLS)] ? $::env(ECO_MAX_CELLS) : 250}]
+set max_nets [expr {[info exists ::env(ECO_MAX_NETS)] ? $::env(ECO_MAX_NETS) : 1000}]
 
 # The flow's corners and the sign-off's SPEF for each
 set spef_dir $::env(DINT_ECO_SPEF_DIR)
@@ -112,7 +114,16 @@ foreach bterm [$block getBTerms] {
 }
 puts "dint eco: [llength $bare_ports] ports without a buffer: [lmap bterm $bare_ports {$bterm getName}]"
 set repair_electrical [expr {$repair_electrical || [llength $bare_ports] > 0}]
-set repair_setup [expr {$worst_setup < 0}]
+set repair_setup [expr {$worst_setup < 0 && $worst_setup >= -$limit}]
+set repair_hold [expr {$worst_hold < 0}]
+if {$worst_setup < -$limit} {
+  puts [format "dint eco: setup miss %.3f ns is deeper than the ECO limit of %.2f ns and is left alone" $worst_setup $limit]
+}
+if {!$repair_electrical && !$repair_setup && !$repair_hold && [llength $unsupplied] == 0} {
+  puts "dint eco: nothing to repair, database unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
 
 # signature of every signal net (its instance pins) and place of every instance, before the edits
 proc dint_is_supply {net} {
@@ -137,145 +148,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-
-# core_clk insertion
-# The tree is balanced at placement to its latest leaf, and routed it came out 3.3 to 3.8 ns late at
-# ss (route21), over the 3.5 ns limit at most of its sinks. Each delay stage over sinks later than
-# clock_target is shortened or taken out, from the root down, by the least that brings its subtree
-# within the target without taking any sink below clock_floor, so that the skew stays within its
-# limit. A stage adds about 0.1 ns less than its own delay, since the buffer behind it then sees a
-# sharp slew. Subtrees that hold a fenced flop or feed anything but a register, a macro or an
-# antenna diode are left as they are, so that the transmit clock keeps the timing of its flops.
-source $::env(DINT_ROOT)/scripts/clock_arrivals.tcl
-set clock_target [expr {[info exists ::env(ECO_CLOCK_TARGET)] ? $::env(ECO_CLOCK_TARGET) : 3.35}]
-set clock_floor [expr {[info exists ::env(ECO_CLOCK_FLOOR)] ? $::env(ECO_CLOCK_FLOOR) : 2.95}]
-set stage_adds {
-  clkbuf_2 0.17 clkbuf_4 0.22 clkdlybuf4s18_2 0.33 clkdlybuf4s15_2 0.36 clkdlybuf4s25_2 0.49
-  clkdlybuf4s50_2 0.91
-}
-
-# the tree from the core_clk port down, in order from the root
-set clock_stages {}
-set held_stages {}
-set stage_sinks [dict create]
-set sink_late [dict create]
-proc dint_clock_walk {net above} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match *__diode_* $master]} {
-      continue
-    }
-    if {[regexp {__(clkbuf|clkdlybuf4s\d+|sdlclkp)_\d+$} $master]} {
-      lappend ::clock_stages $inst
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          dint_clock_walk [$output getNet] [list {*}$above $inst]
-        }
-      }
-      continue
-    }
-    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-    set register [expr {[llength $pin] == 1 && ([get_property $pin is_register_clock] || [[$inst getMaster] isBlock])}]
-    if {!$register || [$inst getGroup] ne "NULL"} {
-      lappend ::held_stages {*}$above
-      continue
-    }
-    set name [get_full_name $pin]
-    dict set ::sink_late $name [clock_arrival $pin core_clk [active_transition $pin] max]
-    foreach stage $above {
-      dict lappend ::stage_sinks [$stage getName] $name
-    }
-  }
-}
-sta::find_timing -full_update
-dint_clock_walk [[$block findBTerm core_clk] getNet] {}
-set held_stages [lsort -unique $held_stages]
-set late_values [dict values $sink_late]
-puts [format "dint eco clock: %d sinks from %.3f to %.3f ns, %d over %.2f ns, %d stages left as they are" \
-  [dict size $sink_late] [tcl::mathfunc::min {*}$late_values] [tcl::mathfunc::max {*}$late_values] \
-  [llength [lsearch -all -inline -not [lmap value $late_values {expr {$value > $clock_target}}] 0]] \
-  $clock_target [llength $held_stages]]
-
-set clock_plan {}
-foreach stage $clock_stages {
-  set master [string map {sky130_fd_sc_hd__ {}} [[$stage getMaster] getName]]
-  if {![string match core_clk_delay_* [$stage getName]] || ![dict exists $stage_adds $master]
-      || $stage in $held_stages || ![dict exists $stage_sinks [$stage getName]]} {
-    continue
-  }
-  set sinks [dict get $stage_sinks [$stage getName]]
-  set times [lmap name $sinks {dict get $sink_late $name}]
-  set latest [tcl::mathfunc::max {*}$times]
-  set earliest [tcl::mathfunc::min {*}$times]
-  if {$latest <= $clock_target} {
-    continue
-  }
-  set name [$stage getName]
-  set delay [expr {[clock_arrival [get_pins $name/X] core_clk rise max] - [clock_arrival [get_pins $name/A] core_clk rise max]}]
-  set gain [expr {max($delay - 0.1, 0.0)}]
-  set options [list [list $master 0.0]]
-  dict for {cell adds} $stage_adds {
-    if {$adds < [dict get $stage_adds $master]} {
-      lappend options [list $cell [expr {$gain * (1.0 - $adds / [dict get $stage_adds $master])}]]
-    }
-  }
-  lappend options [list {} $gain]
-  set options [lsort -real -index 1 $options]
-  set choice {}
-  foreach option $options {
-    set cut [lindex $option 1]
-    if {$earliest - $cut >= $clock_floor} {
-      set choice $option
-      if {$latest - $cut <= $clock_target} {
-        break
-      }
-    }
-  }
-  lassign $choice cell cut
-  if {$choice eq "" || $cell eq $master} {
-    continue
-  }
-  lappend clock_plan $stage $cell
-  foreach sink $sinks {
-    dict set sink_late $sink [expr {[dict get $sink_late $sink] - $cut}]
-  }
-}
-set late_values [dict values $sink_late]
-puts [format "dint eco clock: %d stages to change, sinks planned from %.3f to %.3f ns" \
-  [expr {[llength $clock_plan] / 2}] [tcl::mathfunc::min {*}$late_values] [tcl::mathfunc::max {*}$late_values]]
-
-set removed_stages 0
-foreach {stage cell} $clock_plan {
-  if {$cell ne ""} {
-    $stage swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
-    continue
-  }
-  set above [[$stage findITerm A] getNet]
-  set below [[$stage findITerm X] getNet]
-  set loads [lsearch -all -inline -not [lmap iterm [$below getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-  foreach iterm [list [$stage findITerm A] [$stage findITerm X] {*}$loads] {
-    $iterm disconnect
-  }
-  foreach iterm $loads {
-    $iterm connect $above
-  }
-  odb::dbNet_destroy $below
-  odb::dbInst_destroy $stage
-  incr removed_stages
-}
-puts "dint eco clock: [expr {[llength $clock_plan] / 2 - $removed_stages}] stages resized, $removed_stages removed"
-
-# Estimates from placement stand only for the nets that the repairs change; every other net keeps
-# the sign-off's extraction. With estimates from global routes the resizer stopped on nets that
-# the incremental router had not routed (RSZ-0074 in trials).
-estimate_parasitics -placement
-foreach {corner spef} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
-  read_spef -corner $corner $spef_dir/$spef
-}
 # The port keeps its net, whose name the netlist gives the port; the cells move to a new net
 # behind the buffer. Run eco10 round f renamed the port's net instead, and the written netlist then
 # left the net undriven and gave the port two drivers (sign-off structure check).
@@ -304,12 +176,11 @@ if {$repair_electrical} {
   repair_design
 }
 if {$repair_setup} {
-  # Taking a buffer out merges two nets, whose routes the incremental router of this session does
-  # not hold (GRT-0013 and GRT-0703 in trials), so buffers stay.
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin
 }
-# the clock changes and the setup repair move hold, so it is repaired whatever it was before
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+}
 # Only new and resized cells may move, so that few nets lose their wires. They keep a free site on
 # either side: a hold buffer set against a window register in eco12's first run left the
 # register's RESET_B without an access point (DRT-1231).
@@ -422,9 +293,8 @@ foreach net $routed {
   odb::dbWire_destroy [$net getWire]
 }
 
-# The window's tiles are full, so the rerouted nets may share a tile over its capacity. The
-# detailed router clears that. Routed in full instead of incrementally, trial eco22a's nets went
-# round the window (475 of 2,685 over the detour limit).
+# The window's tiles are full, so the few rerouted nets may share a tile over its capacity. The
+# detailed router clears that.
 global_route -end_incremental -allow_congestion
 
 set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $::env(NUM_CORES)}]
@@ -473,40 +343,14 @@ lassign [dint_longest $length_before] name length
 puts [format "dint eco: longest rerouted net before %s, %.1f um" $name $length]
 lassign [dint_longest $length_after] name length
 puts [format "dint eco: longest rerouted net after %s, %.1f um" $name $length]
-# Rectilinear spanning tree over a net's pin centres, in um. The bounding box that stood here
-# before is shorter than any route of a net with many pins.
-proc dint_spanning_length {net} {
-  set points {}
-  foreach term [list {*}[$net getITerms] {*}[$net getBTerms]] {
-    set box [$term getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set length 0
-  set reached [list [lindex $points 0]]
-  set left [lrange $points 1 end]
-  set distance [lmap point $left {expr {abs([lindex $point 0] - [lindex $reached 0 0]) + abs([lindex $point 1] - [lindex $reached 0 1])}}]
-  while {[llength $left]} {
-    set best 0
-    for {set i 1} {$i < [llength $left]} {incr i} {
-      if {[lindex $distance $i] < [lindex $distance $best]} {
-        set best $i
-      }
-    }
-    incr length [lindex $distance $best]
-    set next [lindex $left $best]
-    set left [lreplace $left $best $best]
-    set distance [lreplace $distance $best $best]
-    set distance [lmap point $left old $distance {expr {min($old, abs([lindex $point 0] - [lindex $next 0]) + abs([lindex $point 1] - [lindex $next 1]))}}]
-  }
-  return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
 set detours 0
 foreach net $touched {
   set name [$net getName]
   if {![dict exists $length_after $name]} {
     error "dint eco: rerouted net $name has no routed length"
   }
-  set reference [dint_spanning_length $net]
+  set box [$net getTermBBox]
+  set reference [expr {([$box dx] + [$box dy]) / double([$block getDbUnitsPerMicron])}]
   if {[dict exists $length_before $name]} {
     set reference [expr {max($reference, [dict get $length_before $name])}]
   }

@@ -688,3 +688,47 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 77 changed
      - n/a
      - ``route21.rst``
+   * - eco22a
+     - ECO stage of 116b115 on route21's filled route
+     - ECO route clean, stage failed on 475 detours; routed database -18.534 ns
+     - -0.135 (estimated)
+     - n/a
+     - -0.042
+     - n/a
+     - n/a
+     - 1,060 changed
+     - n/a
+     - ``eco22.rst``
+   * - eco22b
+     - ECO stage of dcfdf53 on route21's filled route
+     - ECO route clean, stage failed on 127 detours; routed database -9.542 ns
+     - +0.050 (estimated)
+     - n/a
+     - -0.023
+     - n/a
+     - n/a
+     - 815 changed
+     - n/a
+     - ``eco22.rst``
+   * - eco22c
+     - ECO stage of 116b115, estimates scaled by 1.25
+     - repair over the stage's bounds, not routed
+     - -0.539 (estimated)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,774 changed
+     - n/a
+     - ``eco22.rst``
+   * - eco22d
+     - ``runs/eco22/eco.patch`` (clock changes and hold only) on route21's filled route
+     - routed clean, finished; 3 antenna nets, core_clk insertion 3.696 ns and skew 0.702 ns at ss, not taken
+     - -2.086
+     - -284
+     - +0.006
+     - n/a
+     - not run
+     - 175 changed
+     - n/a
+     - ``eco22.rst``
