@@ -1,7 +1,7 @@
 Runs eco22a to eco22d: the ECO stage on route21 for the core_clk insertion and setup
 ====================================================================================
 
-Route21 (``route21.rst``) misses the ``core_clk`` insertion at ss (3.823 ns against 3.5 ns) and setup at ss (-2.107 ns), with 921 slew and 2 capacitance misses (issue 29). The ECO stage (``flow/eco.tcl``) was extended to take both on route21's filled database, with the sign-off's extraction of it (``signoff run --only parasitics -D routed=5_3_fillcell``, the same extraction that ``make eco`` runs). Each trial ran the stage through ORFS's ``run`` target on a copy of route21's build folder at 7 to 12 threads, as ``make eco`` does (``runs/eco22/run.sh``). Eco22a ran the stage of commit 116b115 with hold repaired only where it was missed before the ECO (nowhere), eco22b that of dcfdf53, eco22c that of 116b115 with the estimates scaled (below), and eco22d the stage that ``runs/eco22/eco.patch`` makes of ``flow/eco.tcl``, which is dcfdf53's with the slew, capacitance and setup repairs left out (``ECO_CLOCK_ONLY``). None of them met the stage's own checks and the figures together, so ``flow/eco.tcl`` is back at route21's stage and route21 stays the block's layout.
+Route21 (``route21.rst``) misses the ``core_clk`` insertion at ss (3.823 ns against 3.5 ns) and setup at ss (-2.107 ns), with 921 slew and 2 capacitance misses, where route18, of the RTL before the packer change of commit 11927fa, met the insertion (3.304 ns) and reached -1.188 ns of setup with 633 slew and 1 capacitance misses. The ECO stage (``flow/eco.tcl``) was extended to take both on route21's filled database, with the sign-off's extraction of it (``signoff run --only parasitics -D routed=5_3_fillcell``, the same extraction that ``make eco`` runs). Each trial ran the stage through ORFS's ``run`` target on a copy of route21's build folder at 7 to 12 threads, as ``make eco`` does (``runs/eco22/run.sh``). Eco22a ran the stage of commit 116b115 with hold repaired only where it was missed before the ECO (nowhere), eco22b that of dcfdf53, eco22c that of 116b115 with the estimates scaled (below), and eco22d the stage that ``runs/eco22/eco.patch`` makes of ``flow/eco.tcl``, which is dcfdf53's with the slew, capacitance and setup repairs left out (``ECO_CLOCK_ONLY``). None of them met the stage's own checks and the figures together, so ``flow/eco.tcl`` is back at route21's stage and route21 stays the block's layout.
 
 Clock tree
 ----------

@@ -6,7 +6,7 @@ Short trials on the window's select-and-mark loop (DR2) and on the antenna round
 Placement with stronger timing weights (gpl19w, gpl19c)
 -------------------------------------------------------
 
-Issue 13 asks for the loop's own cells to be kept together as one compact cluster. Place13's floorplan (``3_2_place_iop.odb``, whose placement settings equal the head's) was placed again at two threads (``gpl19/run.sh``, branch ``gpl19``):
+The question is whether the loop's own cells, kept together as one compact cluster, shorten its wires. Place13's floorplan (``3_2_place_iop.odb``, whose placement settings equal the head's) was placed again at two threads (``gpl19/run.sh``, branch ``gpl19``):
 
 - gpl19w: the global placer's timing weights raised, ``GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 5`` in place of the default 1.9, so that the nets of the worst paths pull their cells together more strongly.
 - gpl19c: the same, and no padding on the 4,604 cells that serve only the loop (the ``pend_q`` and ``wait2_q`` registers and the combinational window cells in their fan-in and in no other window register's fan-in, ``gpl19/padding.diff``), while every other window cell keeps one site on each side. The loop's cells then take less room than the capture muxes and slot state beside them.
@@ -40,7 +40,7 @@ The placer reported the same worst slack (``GPL-0106 Timing-driven: worst slack 
 The window's routed wiring by function
 --------------------------------------
 
-Issue 13 asks whether the capture muxes' wiring is what fills the window's tiles. On route18's first detailed route (``5_2_route_dr0.odb``), every net with a pin in the window was classed by its driver, with the fan-in classes of ``route18.rst``, and its routed length taken from ``report_wire_length -detailed_route`` (``gpl19/window_wiring.tcl``)::
+The question is whether the capture muxes' wiring is what fills the window's tiles. On route18's first detailed route (``5_2_route_dr0.odb``), every net with a pin in the window was classed by its driver, with the fan-in classes of ``route18.rst``, and its routed length taken from ``report_wire_length -detailed_route`` (``gpl19/window_wiring.tcl``)::
 
    class                                             nets      pins    wire (um)  share
    window cell, shared                               9108     35894      1229084  37.6%

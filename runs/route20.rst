@@ -1,7 +1,7 @@
 Runs route20 and route20b: the packer that takes every beat, placed and globally routed
 =======================================================================================
 
-Issue 24 changed the ingest RTL at commit 11927fa. The packer takes a lane beat in every core cycle, with its tag look-up pipelined and a second word register per lane, and the page manager searches the free map of the same cycle instead of waiting for a fresh search. Route20 took that RTL through ``make grt NUM_CORES=8`` in an empty build folder, with the flow of route18 unchanged.
+Commit 11927fa changed the ingest RTL. The packer takes a lane beat in every core cycle, with its tag look-up pipelined and a second word register per lane, and the page manager searches the free map of the same cycle instead of waiting for a fresh search. Route20 took that RTL through ``make grt NUM_CORES=8`` in an empty build folder, with the flow of route18 unchanged.
 
 Route20
 -------
@@ -49,7 +49,7 @@ Ctrl20 itself stopped in detailed placement on one padding violation (``DPL-0033
 Route20b
 --------
 
-Commit 342f1aa registers the search again, now on the next cycle's map (the input of the free map register), so a word still takes the lowest page free at the start of its cycle and never waits, while the write registers are fed from the registered page as before issue 24. The bench (18 items), the five ingest unit benches, coverage and mutants pass on it. Route20b is that commit through ``make grt NUM_CORES=8`` in an empty build folder.
+Commit 342f1aa registers the search again, now on the next cycle's map (the input of the free map register), so a word still takes the lowest page free at the start of its cycle and never waits, while the write registers are fed from the registered page as before commit 11927fa. The bench (18 items), the five ingest unit benches, coverage and mutants pass on it. Route20b is that commit through ``make grt NUM_CORES=8`` in an empty build folder.
 
 Its placement has 547 ``u_pgm`` cells in the north strip, near ctrl20's 525. The ORFS reports give the core_clk group at -1.99 ns after detailed placement and -2.18 ns after the clock tree, again on the window's loop, here through five wire buffers (1.5 ns) on one of its nets. Its first global route stopped on 483 overflows::
 

@@ -83,7 +83,7 @@ Whole sign-off
 
    * - Check
      - Route21
-     - Route18 (RTL before issue 24)
+     - Route18 (RTL before the packer change of commit 11927fa)
    * - setup, func
      - -2.107 ns at ss (195 of 31,823 endpoints, TNS -284 ns), +1.578 at tt, +1.687 at ff
      - -1.188 ns at ss (199 endpoints, TNS -115.9 ns), +1.621, +1.716

@@ -4,20 +4,11 @@ DINT is the DVB-RCS2 return-link burst deinterleaver and turbo codeword assemble
 
 ![Routed block, run route21](runs/route21/routing.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The layout of the RTL at the head is run route21 (`runs/route21.rst`). Its RTL is that of commit 342f1aa, in which the packer takes a lane beat in every core cycle, so a lane FIFO never fills and a word never waits for a page (issue 24). Route20c's placement and global routes (flow of commit ceba6f6, `runs/route20.rst`) were routed clean with four antenna rounds by `make route` of commit 223f478, finished to GDS, and taken through a whole sign-off (`scripts/signoff.sh --record` of commit 0188584: `signoff run signoff/dint.toml` in both modes at ss, tt and ff, the own scripts and the hand-off views). The command ended `SIGNOFF FAIL`: 27 checks passed, among them DRC, LVS, routing, antenna, clocks, grid, ir, power, gate simulation, equivalence and crossings; slack and electrical are open. `rebuilt` failed because `views/` then held route18's views, and `record` only on its pending row, which the run's own `--record` had emptied; with route21's views committed and the row dropped (commit 833290f), `signoff run --only rebuilt` passes on route21's folder. The scan shift through all eight chains and the four-state simulation pass on its final netlist. The clock reports pass at ff and at ss miss only the core_clk insertion (3.823 ns against 3.5 ns). Every layout figure below is route21's unless another run is named, and the bench, coverage and mutant figures are of the head.
+The block is **not signed off**, and release 1.0 has not been made. Its layout is run route21 (`runs/route21.rst`), of the RTL of commit 342f1aa, in which the packer takes a lane beat in every core cycle, so a lane FIFO never fills and a word never waits for a page. Route20c's placement and global routes (flow of commit ceba6f6, `runs/route20.rst`) were routed clean with four antenna rounds by `make route` of commit 223f478, finished to GDS, and taken through a whole sign-off (`scripts/signoff.sh --record` of commit 0188584: `signoff run signoff/dint.toml` in both modes at ss, tt and ff, the own scripts and the hand-off views). The command ended `SIGNOFF FAIL`: 27 checks passed, among them DRC, LVS, routing, antenna, clocks, grid, ir, power, gate simulation, equivalence and crossings; slack and electrical are open. `rebuilt` failed because `views/` then held route18's views, and `record` only on its pending row, which the run's own `--record` had emptied; with route21's views committed and the row dropped (commit 833290f), `signoff run --only rebuilt` passes on route21's folder. The scan shift through all eight chains and the four-state simulation pass on its final netlist. The clock reports pass at ff and at ss miss only the core_clk insertion.
 
-Route18 (`runs/route18.rst`), of the RTL before issue 24 (commit 1cb7914), was the last whole sign-off before route21. It ended at -1.188 ns of setup at ss, with the core_clk skew missed (0.649 ns) and the insertion met (3.304 ns).
+Route21 misses setup at ss, the slew and capacitance limits at ss and the core_clk insertion at ss, and on each of these it is worse than route18 (`runs/route18.rst`), the whole sign-off of the RTL before the packer change of commit 11927fa; the table below gives both. The ECO stage in `flow/eco.tcl` repairs slew, capacitance, hold and setup misses within 0.5 ns from the sign-off's extraction of the routed layout, and on route21 it fails its own detour check (row `eco`), so route21 is the layout as routed.
 
-Issue 29 asks for route21's setup, slew, capacitance and core_clk insertion to be brought back to route18's figures or better. Four ECO trials on route21's filled route (eco22a to eco22d, `runs/eco22.rst`) did not get there, and none was taken: the setup repairs' rerouted nets went round the window (475 and 127 detours; -18.534 and -9.542 ns on their routed databases), and the clock changes alone brought the insertion at ss to 3.696 ns but the skew to 0.702 ns. Route21 stays the block's layout, and the ECO stage in `flow/eco.tcl` is route21's; the trials' stage is kept in `runs/eco22/`, whose `run.sh` runs it on a copy of route21's build folder.
-
-At the head of the repository:
-
-- The route stage runs the antenna rounds after the first detailed route in `flow/detail_route.tcl`, which writes the database after the first route and after each round and prints each step's wall time, and detailed routing has a stage stamp of its own, so a change to it keeps the global routes (commit 223f478). Route21's route stage took 2 h 1 min at 14 threads: the first route 1 h 19 min (22 iterations from 87,917 violations), then four antenna rounds (230, 32, 4 and 1 nets; 500 diodes) of 17, 9, 9 and 4 min. Route18's took 7 h 48 min at 12 and 10 threads. What in route20c's placement makes the router's work lighter was not measured.
-- The window's select-and-mark loop lost 1.28 ns from the end of global routing (-0.823 ns, route20c) to the routed layout (-2.107 ns), against 0.83 ns for route18 (-0.280 to -1.113 ns at its first route). The worst path has 29 cells after its launching register, 13 of them buffers, and several of its nets carry 160 to 456 fF (`runs/route21.rst`). On route18 the window's nets came out 15% heavier than the global-routing estimate, while the rest of the block matched it within 0.3%, and setup repair at global routing on wires 15% heavier (trial grt19) ended global routing 0.46 ns worse, so it was not taken (`runs/route18.rst`, `runs/gpl19.rst`).
-- Stronger timing weights in the global placer, and the loop's own cells without padding, left the loop's cells where they were (trials gpl19w and gpl19c). A shorter form of the loop (run dr3, `runs/dr3.rst`) gained 0.51 ns at placement for 5,932 more cells and was not taken; a clock root shared by the window's gated and ungated registers (run clk18) and a placement without the global placer's buffers (place15) were not taken either.
-- The ECO stage has bounds (250 changed cells, 1,000 rerouted nets) and a detour check. Run after route21's sign-off on its filled route, it changed 77 cells and 202 nets for slew and capacitance and left the setup miss, beyond its 0.5 ns limit, alone; its route was clean, but 6 rerouted nets went round (`net36246` from 913.8 to 2,060.3 um), so the stage failed and nothing was taken, as on route18 (7 detours) and route12 (`runs/eco12.rst`).
-- The ECO trials of issue 29 (`runs/eco22.rst`, the stage as `runs/eco22/eco.patch` to `flow/eco.tcl`, run by `runs/eco22/run.sh`): from the root down, each core_clk delay stage over sinks later than 3.35 ns at ss is shortened or removed (117 of route21's stages), and setup is repaired at any depth from the sign-off's extraction. The repair estimated -0.135 and +0.050 ns on the loop, but its new and moved nets went round the window's full tiles once routed. With the clock changes alone, a removed stage ahead of a clock gate or a long wire gained far less than planned (0.119 ns on the latest path for two stages), so the late end of the tree stayed over the limit while its early end moved as planned. `scripts/clock_arrivals.tcl` holds the clock arrival procedures that the clock report and the trials' stage share.
-- `tests/formal/run.sh` proves that lane 1's word waits at most two cycles and that no packer's word queue overflows, and it runs in CI.
+Every layout figure below is route21's unless another run is named, and the bench, coverage and mutant figures are of the head.
 
 ## Targets and results
 
@@ -54,14 +45,14 @@ At the head of the repository:
 
 ## What is closed and what is open
 
-Closed: the specification, the interface with the outcome wherever requests meet (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the test plan (`doc/testplan.rst`), the review table (`doc/design_review.rst`), the reference model with its sweep of all 165,529 legal waveform entries, the full RTL, the twelve-run self-checking testbench with the reset items of the requirements, constraints for the functional and scan shift modes, the flow from RTL to GDS with the floorplan, macro placement, pins, fences, power grid, scan flops, eight stitched chains, the designed core_clk tree, the balanced transmit clock and antenna repair, and the hand-off views with their read-back checks. Route21, the layout of the RTL at the head, routes clean and passes DRC, LVS, routing, antenna, crossings, equivalence, rtl, gate simulation, structure, grid, ir, power, clocks and the bench goals, with hold met at every corner; the scan shift and four-state simulations pass on its final netlist. Issue 24's RTL mend, its assertions, its test, its proof and its waiver reason are in the tree, and its layout and whole sign-off are route21.
+Closed: the specification, the interface with the outcome wherever requests meet (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the test plan (`doc/testplan.rst`), the review table (`doc/design_review.rst`), the reference model with its sweep of all 165,529 legal waveform entries, the full RTL, the twelve-run self-checking testbench with the reset items of the requirements, constraints for the functional and scan shift modes, the flow from RTL to GDS with the floorplan, macro placement, pins, fences, power grid, scan flops, eight stitched chains, the designed core_clk tree, the balanced transmit clock and antenna repair, and the hand-off views with their read-back checks. Route21, the layout of the RTL at the head, routes clean and passes DRC, LVS, routing, antenna, crossings, equivalence, rtl, gate simulation, structure, grid, ir, power, clocks and the bench goals, with hold met at every corner; the scan shift and four-state simulations pass on its final netlist. The packer change of commit 11927fa and the registered page search of commit 342f1aa have their assertions, their unit test, their proof and their waiver reason in the tree, and their layout and whole sign-off are route21.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in the table above and its row in `signoff/pending`:
 
-- Setup of the window's select-and-mark loop at ss (DR2): -2.107 ns on route21's finished layout (route18, of the RTL before issue 24: -1.188 ns). Global routing of the same database was at -0.823 ns (route20c), short of the +0.3 ns at which detailed routing should start, and routing then cost the loop 1.28 ns in the buffers and cells that drive the window's routed nets (`runs/route21.rst`). The loop's logic is 8.6 ns, and placement adds about 4 ns of loaded cells and buffers (`runs/place13.rst`). Tried and not taken: a shorter form of the loop (dr3), a clock root shared by the window's registers (clk18), stronger placer weights and an unpadded loop (gpl19w, gpl19c), and setup repair at global routing on heavier wires (grt19) (`runs/gpl19.rst`). The loop's cells span the window, and half of the window's routed wire is driven by the loop's own cells and the cells it shares with the other registers, a third by the capture side, so what remains is to shorten the loop in logic or to shrink the window's wiring by architecture.
-- Slew and capacitance: 921 slew misses and 2 capacitance misses at ss on route21, the worst on the window's nets. A repair after antenna repair at global routing stopped with `EST-0104` and is not in the flow, and the ECO stage, which repairs them from the routed parasitics, failed on detours on route21, route18 and route12.
-- core_clk insertion at ss: 3.823 ns against 3.5 ns on route21, at the window's couple registers, whose gated branches come out latest; the skew (0.510 ns) meets its limit, and ff passes. Route18 met the insertion (3.304 ns) and missed the skew (0.649 ns). Cutting the delay stages by ECO (eco22d) reached 3.696 ns and broke the skew (0.702 ns), because the gain of removing a stage was overestimated beside clock gates and long wires.
-- The ECO stage, whose rerouted nets go round the window's full tiles: 6 of 202 nets on route21's filled route, 7 of 174 on route18's finished route and 7 on route12 (`runs/route21.rst`, `runs/route18.rst`, `runs/eco12.rst`), and 475 of 2,685 and 127 of 2,208 with setup repair at any depth (eco22a, eco22b).
+- Setup of the window's select-and-mark loop at ss (DR2, row `dint:slack`). The loop's logic is 8.6 ns, placement adds about 4 ns of loaded cells and buffers (`runs/place13.rst`), and detailed routing adds more in the buffers and cells that drive the window's routed nets (`runs/route21.rst`). The loop's cells span the window, and half of the window's routed wire is driven by the loop's own cells and the cells it shares with the other registers, a third by the capture side (`runs/gpl19.rst`), so what remains is to shorten the loop in logic or to shrink the window's wiring by architecture.
+- Slew and capacitance at ss (row `dint:electrical`), the worst on the window's nets. A repair after antenna repair at global routing stops with `EST-0104` and is not in the flow; the ECO stage repairs them from the routed parasitics and fails on detours (row `eco`).
+- core_clk insertion at ss (row `clock_reports`), at the window's couple registers, whose gated branches come out latest; the skew meets its limit.
+- The ECO stage, whose rerouted nets go round the window's full tiles (row `eco`).
 - Release 1.0 and a `make signoff` run from a clean checkout, which has not been made in one go. Route21's stages took 1 h 57 min from synthesis to the end of global routing at 8 threads (route20c), 2 h 2 min for the route stage and fill at 14 threads, 8 min for finishing and 1 h 13 min for the sign-off script at `-j 10` (its DRC 41 min), 5 h 20 min in all against the 5 h aimed at (`runs/route21.rst`). `.ci/run` passed on a clean clone of commit b24f90d with an empty HOME in 1,853 s (8 of 8 steps, the ingest proof among them), beside route21's antenna rounds and finishing, against the 20 minutes aimed at; global placement took 1,111 s of it, and the placement check needs the legal placement (`runs/ci17.rst`).
 
 Weaknesses found by reading and not yet covered:
@@ -74,7 +65,7 @@ The rows of `signoff/pending` at this commit, verbatim:
 
 | Key | Row |
 | --- | --- |
-| `dint:slack` | run route21, the finished layout of the RTL of 342f1aa, whole sign-off: setup at ss in func -2.107 ns, 195 of 31,823 endpoints, TNS -284 ns, the worst in the window's select-and-mark loop (DR2, u_asm/u_win/g_couple[7].pend_q[2] to g_couple[0].wait2_q[4]); met at tt (+1.578 ns) and ff (+1.687 ns) and in shift; hold met in both modes at every corner, +0.025 ns at ff. The loop was -0.823 ns at the end of global routing (route20c) and lost 1.28 ns in detailed routing, in the buffers and cells that drive the window's routed nets (runs/route21.rst); route18, of the RTL before issue 24, ended at -1.188 ns. Tried and not taken: a shorter loop (dr3), a clock root shared by the window's registers (clk18), stronger placer weights and an unpadded loop (gpl19w, gpl19c), setup repair at global routing on heavier wires (grt19) (runs/gpl19.rst), setup repair in the ECO stage from the routed extraction (eco22a, eco22b), whose new and moved nets went round the window, so that the routed loop reached -18.534 and -9.542 ns (runs/eco22.rst) |
+| `dint:slack` | run route21, the finished layout of the RTL of 342f1aa, whole sign-off: setup at ss in func -2.107 ns, 195 of 31,823 endpoints, TNS -284 ns, the worst in the window's select-and-mark loop (DR2, u_asm/u_win/g_couple[7].pend_q[2] to g_couple[0].wait2_q[4]); met at tt (+1.578 ns) and ff (+1.687 ns) and in shift; hold met in both modes at every corner, +0.025 ns at ff. The loop was -0.823 ns at the end of global routing (route20c) and lost 1.28 ns in detailed routing, in the buffers and cells that drive the window's routed nets (runs/route21.rst); route18, of the RTL before the packer change of commit 11927fa, ended at -1.188 ns. Tried and not taken: a shorter loop (dr3), a clock root shared by the window's registers (clk18), stronger placer weights and an unpadded loop (gpl19w, gpl19c), setup repair at global routing on heavier wires (grt19) (runs/gpl19.rst), setup repair in the ECO stage from the routed extraction (eco22a, eco22b), whose new and moved nets went round the window, so that the routed loop reached -18.534 and -9.542 ns (runs/eco22.rst) |
 | `dint:electrical` | run route21, the finished layout, whole sign-off: 921 pins over the 1 ns slew limit at ss in each mode (9 at tt, none at ff), worst u_asm/u_win/_31956_/A at 2.005 ns, and 2 pins over their capacitance limit at ss (u_asm/u_win/place29954/X 507.5 fF against 495.3 fF, u_asm/u_win/_26773_/Y 171.1 fF against 167.6 fF); nothing repairs slew after antenna repair at global routing (EST-0104), and the ECO stage that repairs them from the routed parasitics is open (row eco); the macro outputs at ff and the port buffers pass (runs/route21.rst) |
 | `clock_reports` | run route21, the finished layout, with the sign-off's extraction: core_clk insertion 3.823 ns at ss against 3.5 ns, at u_asm/u_win/g_couple[7].onehot_q[47]; core_clk skew 0.510 ns at ss and 0.168 ns at ff, insertion 1.376 ns at ff, and the lanes and the transmit spread pass at both corners (runs/route21.rst); the ECO trial eco22d, which shortened or removed 117 of the tree's delay stages, reached 3.696 ns of insertion with 0.702 ns of skew at ss, and was not taken (runs/eco22.rst) |
 | `eco` | run route21, the ECO stage on the filled route with the sign-off's extraction: 77 changed cells and 202 nets within the stage's bounds, for slew and capacitance (the setup miss of -2.107 ns lies beyond its 0.5 ns limit), detailed route clean, but 6 rerouted nets went round (net36246 from 913.8 to 2,060.3 um, u_asm/u_win/net29977 from 736.4 to 1,210.3 um), so the stage fails and nothing is taken, as on route18 (7 detours) and route12 (7) (runs/route21.rst, runs/route18.rst, runs/eco12.rst); with setup repair at any depth the stage rerouted 2,685 and 2,208 nets and 475 and 127 of them went round (trials eco22a, eco22b, runs/eco22.rst) |
@@ -94,7 +85,7 @@ The project needs the `signoff` command, Verilator, Yosys with read_slang, Symbi
 | `tests/unit/run.sh` | the unit benches of the packer, page manager, lane, waveform table and ingest path with Verilator, outside CI |
 | `make -j12 model` | the window sweep at depths 8 to 32 and the storage model |
 | `make place` | ORFS synthesis, floorplan and placement into `build/flow` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later flow stages, each from the database of the one before; `route` runs the antenna rounds after the first detailed route in `flow/detail_route.tcl`, which writes the database after the first route and after each round; `eco` runs `signoff run --only parasitics` on the routed database and repairs slew, capacitance, setup (misses within 0.5 ns) and hold from those parasitics, within 250 changed cells and 1,000 rerouted nets and without detours (`flow/eco.tcl`, `runs/eco12.rst`) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later flow stages, each from the database of the one before; `route` runs the antenna rounds after the first detailed route in `flow/detail_route.tcl`, which writes the database after the first route and after each round, and detailed routing has a stage stamp of its own, so a change to it keeps the global routes; `eco` runs `signoff run --only parasitics` on the routed database and repairs slew, capacitance, setup (misses within 0.5 ns) and hold from those parasitics, within 250 changed cells and 1,000 rerouted nets and without detours (`flow/eco.tcl`, `runs/eco12.rst`) |
 | `make scan-shift`, `make four-state`, `make clock-reports` | the own checks on the final layout; the clock reports take the sign-off's extraction (`make parasitics`) |
 | `make handoff` | GDS, LEF, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF at each corner from the sign-off's extraction, SDC for both modes and the clock reports at ss and ff into `build/handoff`, each LEF, Liberty and SDC read back (`scripts/check_views.sh`) |
 | `make views RESULTS=... PARASITICS=...` | the same from another run's results and sign-off folder, without running the flow |
