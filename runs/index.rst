@@ -732,3 +732,47 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 175 changed
      - n/a
      - ``eco22.rst``
+   * - x1
+     - box guides for eco22b's 127 detoured nets, detailed route only
+     - 75 violations after iteration 11, stopped; no database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``eco23.rst``
+   * - eco23a
+     - ``runs/eco23/eco.patch`` with setup repair, no clock plan, on route21's filled route
+     - 41,577 to 8,881 violations in 10 iterations, stopped; no database
+     - +0.039 (estimated)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 715 changed
+     - n/a
+     - ``eco23.rst``
+   * - eco23b
+     - ``runs/eco23/eco.patch`` with setup repair and the clock plan
+     - 40,663 to 3,399 violations in 13 iterations, stopped; no database
+     - -0.016 (estimated)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 897 changed
+     - n/a
+     - ``eco23.rst``
+   * - eco23d
+     - ``runs/eco23/eco.patch`` (clock plan, slew, capacitance, hold)
+     - 8,304 violations down to 1 after 2 h 38 min, stopped; no database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 354 changed
+     - n/a
+     - ``eco23.rst``

@@ -68,7 +68,7 @@ The rows of `signoff/pending` at this commit, verbatim:
 | `dint:slack` | run route21, the finished layout of the RTL of 342f1aa, whole sign-off: setup at ss in func -2.107 ns, 195 of 31,823 endpoints, TNS -284 ns, the worst in the window's select-and-mark loop (DR2, u_asm/u_win/g_couple[7].pend_q[2] to g_couple[0].wait2_q[4]); met at tt (+1.578 ns) and ff (+1.687 ns) and in shift; hold met in both modes at every corner, +0.025 ns at ff. The loop was -0.823 ns at the end of global routing (route20c) and lost 1.28 ns in detailed routing, in the buffers and cells that drive the window's routed nets (runs/route21.rst); route18, of the RTL before the packer change of commit 11927fa, ended at -1.188 ns. Tried and not taken: a shorter loop (dr3), a clock root shared by the window's registers (clk18), stronger placer weights and an unpadded loop (gpl19w, gpl19c), setup repair at global routing on heavier wires (grt19) (runs/gpl19.rst), setup repair in the ECO stage from the routed extraction (eco22a, eco22b), whose new and moved nets went round the window, so that the routed loop reached -18.534 and -9.542 ns (runs/eco22.rst) |
 | `dint:electrical` | run route21, the finished layout, whole sign-off: 921 pins over the 1 ns slew limit at ss in each mode (9 at tt, none at ff), worst u_asm/u_win/_31956_/A at 2.005 ns, and 2 pins over their capacitance limit at ss (u_asm/u_win/place29954/X 507.5 fF against 495.3 fF, u_asm/u_win/_26773_/Y 171.1 fF against 167.6 fF); nothing repairs slew after antenna repair at global routing (EST-0104), and the ECO stage that repairs them from the routed parasitics is open (row eco); the macro outputs at ff and the port buffers pass (runs/route21.rst) |
 | `clock_reports` | run route21, the finished layout, with the sign-off's extraction: core_clk insertion 3.823 ns at ss against 3.5 ns, at u_asm/u_win/g_couple[7].onehot_q[47]; core_clk skew 0.510 ns at ss and 0.168 ns at ff, insertion 1.376 ns at ff, and the lanes and the transmit spread pass at both corners (runs/route21.rst); the ECO trial eco22d, which shortened or removed 117 of the tree's delay stages, reached 3.696 ns of insertion with 0.702 ns of skew at ss, and was not taken (runs/eco22.rst) |
-| `eco` | run route21, the ECO stage on the filled route with the sign-off's extraction: 77 changed cells and 202 nets within the stage's bounds, for slew and capacitance (the setup miss of -2.107 ns lies beyond its 0.5 ns limit), detailed route clean, but 6 rerouted nets went round (net36246 from 913.8 to 2,060.3 um, u_asm/u_win/net29977 from 736.4 to 1,210.3 um), so the stage fails and nothing is taken, as on route18 (7 detours) and route12 (7) (runs/route21.rst, runs/route18.rst, runs/eco12.rst); with setup repair at any depth the stage rerouted 2,685 and 2,208 nets and 475 and 127 of them went round (trials eco22a, eco22b, runs/eco22.rst) |
+| `eco` | run route21, the ECO stage on the filled route with the sign-off's extraction: 77 changed cells and 202 nets within the stage's bounds, for slew and capacitance (the setup miss of -2.107 ns lies beyond its 0.5 ns limit), detailed route clean, but 6 rerouted nets went round (net36246 from 913.8 to 2,060.3 um, u_asm/u_win/net29977 from 736.4 to 1,210.3 um), so the stage fails and nothing is taken, as on route18 (7 detours) and route12 (7) (runs/route21.rst, runs/route18.rst, runs/eco12.rst); with setup repair at any depth the stage rerouted 2,685 and 2,208 nets and 475 and 127 of them went round (trials eco22a, eco22b, runs/eco22.rst); with those nets routed inside their pins' bounding box, the detailed route of the repair had 3,399 violations left after 13 iterations, and that of the measured clock plan with slew, capacitance and hold repair 1 violation after 2 h 38 min, and both were stopped without a routed database (trials eco23b, eco23d, runs/eco23.rst) |
 
 The soft channel blockages in `flow/macros.tcl` hold nothing, since the placers of this OpenROAD ignore soft blockages (`runs/grt6.rst`); the channels stayed empty in every placement.
 
