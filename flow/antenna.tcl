@@ -47,10 +47,11 @@ proc report_stage_timing {step} {
 
 plain_incremental_mode
 
-# Slew and capacitance first, with margin: run route10 left 3,036 pins over the 1 ns slew limit at ss,
-# the antenna diodes and routed wires coming after the last repair.
-set ::env(SLEW_MARGIN) 20
-set ::env(CAP_MARGIN) 20
+# Slew and capacitance first, with margin: the antenna diodes and routed wires come after the last
+# repair. At margins of 20 and 20, route21 left 921 pins over the 1 ns slew limit at ss, most of them
+# between 1.00 and 1.20 ns, and 2 drivers over their capacitance limit.
+set ::env(SLEW_MARGIN) 35
+set ::env(CAP_MARGIN) 30
 estimate_parasitics -global_routing
 tolerate_maze_stop repair_design_helper
 route_in_full design

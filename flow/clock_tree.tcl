@@ -24,8 +24,10 @@ namespace eval dint {
   variable region_reach 0.5
   variable group_reach 0.5
 
-  # gates on the trunk: how near their leaves must come, and spacing in um
-  variable trunk_reach 250.0
+  # Gates on the trunk: how near their leaves must come, and spacing in um. At 250 um, the
+  # window's couple gates 0 and 1 stood among their leaves with group drivers that carried 0.39 pF
+  # to leaves 1.6 mm away, and their leaves came out latest, at 3.485 ns (route20c's tree).
+  variable trunk_reach 500.0
   variable gate_pitch 12.0
 
   # balancing: slew limits in ns at ss at the sinks and inside the tree, sizes, tolerance, passes
@@ -44,6 +46,11 @@ namespace eval dint {
   variable delay_cells {
     clkbuf_2 0.17 clkbuf_4 0.22 clkdlybuf4s18_2 0.33 clkdlybuf4s15_2 0.36 clkdlybuf4s25_2 0.49
     clkdlybuf4s50_2 0.91
+  }
+
+  # the loop's pending and granted slot bits; DINT_LOOP_TREE=0 leaves them on the ungated leaves
+  proc loop_flop {name} {
+    return [regexp {^u_asm/u_win/g_couple\\?\[[0-9]+\\?\]\.(pend|wait2)_q\\?\[} $name]
   }
 
   proc clock_master {size} {
@@ -378,6 +385,8 @@ namespace eval dint {
     set gates {}
     set sinks {}
     set macro_pins {}
+    set loop_sinks {}
+    set loop_tree [expr {![info exists ::env(DINT_LOOP_TREE)] || $::env(DINT_LOOP_TREE)}]
     foreach iterm [loads_of $source] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
@@ -392,6 +401,8 @@ namespace eval dint {
         }
       } elseif {[$master isBlock]} {
         lappend macro_pins [list [sink_item $iterm]]
+      } elseif {[$master isSequential] && $loop_tree && [loop_flop [$inst getName]]} {
+        lappend loop_sinks [sink_item $iterm]
       } elseif {[$master isSequential]} {
         dict lappend sinks [list {} [fence_of $inst]] [sink_item $iterm]
       } else {
@@ -507,6 +518,18 @@ namespace eval dint {
     set place [list toward $middle $region_reach]
     foreach items [list $ungated $small] {
       lappend branch_loads {*}[drive_clusters region [split_by_load $items $region_budget $place] $place]
+    }
+
+    # The loop's pending and granted slot bits launch and capture its worst paths among
+    # themselves, so they share one region driver and no stage above their own leaves and groups.
+    if {[llength $loop_sinks]} {
+      set clusters [merge_small [split_by_load $loop_sinks $leaf_budget] $leaf_minimum $leaf_budget]
+      set groups [drive_clusters group [split_by_load [drive_clusters leaf $clusters] $group_budget]]
+      set drivers [drive_clusters region [list $groups] $place]
+      lappend branch_loads {*}$drivers
+      lassign [lindex $drivers 0] x y cap
+      puts [format "dint clock: loop region at (%.0f %.0f), %d registers, %d groups, %.3f pF" $x $y \
+        [llength $loop_sinks] [llength $groups] [cluster_load $groups [list $x $y]]]
     }
 
     # branches at the exit
@@ -703,6 +726,35 @@ namespace eval dint {
     }
   }
 
+  # leaves later than limit, and the driver chain of the ten latest, before any balancing
+  proc report_first_pass {limit} {
+    variable latest
+    variable kind
+    variable children
+    array unset parent
+    foreach {inst below} [array get children] {
+      foreach child $below {
+        set parent($child) $inst
+      }
+    }
+    set late {}
+    foreach {inst time} [array get latest] {
+      if {$kind($inst) eq "leaf" && $time > $limit} {
+        lappend late [list $inst $time]
+      }
+    }
+    puts [format "dint clock: pass 0, %d leaves later than %.3f ns" [llength $late] $limit]
+    foreach entry [lrange [lsort -real -decreasing -index 1 $late] 0 9] {
+      set chain {}
+      for {set inst [lindex $entry 0]} {[info exists parent($inst)]} {set inst $parent($inst)} {
+        lassign [gate_xy $inst] x y
+        set time [expr {[info exists latest($inst)] ? $latest($inst) : 0.0}]
+        set chain [linsert $chain 0 [format "%s (%.0f %.0f) %.3f" [$inst getName] $x $y $time]]
+      }
+      puts "dint clock: [join $chain { -> }]"
+    }
+  }
+
   # The target is the latest leaf with every buffer at full size, less a margin, so that a
   # subtree that a stage makes later than planned still stays within the insertion it had.
   proc balance {roots} {
@@ -729,6 +781,9 @@ namespace eval dint {
       set leaves [lmap {inst time} [array get latest] {expr {$kind($inst) eq "leaf" ? $time : [continue]}}]
       puts [format "dint clock: pass %d, leaf outputs from %.3f to %.3f ns" $pass \
         [tcl::mathfunc::min {*}$leaves] [tcl::mathfunc::max {*}$leaves]]
+      if {$pass == 0} {
+        report_first_pass [expr {$target - 0.5}]
+      }
       if {$pass == $balance_passes} {
         break
       }
