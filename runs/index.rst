@@ -776,3 +776,47 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - 354 changed
      - n/a
      - ``eco23.rst``
+   * - grt25a
+     - 2094afc (tree reach, loop registers' region, repair margins)
+     - global routing, whole stage; not routed in detail
+     - -0.671 (loop; block -0.75)
+     - -50.54
+     - +0.04
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - ``grt25.rst``
+   * - grt25b
+     - aa59e30 (``grt25/loop_region.patch`` with a 700 um square)
+     - first global route, stopped on overflow
+     - +0.005 (loop, clock tree)
+     - n/a
+     - n/a
+     - 3,025
+     - n/a
+     - n/a
+     - n/a
+     - ``grt25.rst``
+   * - grt25c
+     - ``grt25/loop_region.patch``, 880 um square
+     - first global route, stopped on overflow
+     - +0.139 (loop, clock tree)
+     - n/a
+     - n/a
+     - 1,042
+     - n/a
+     - n/a
+     - n/a
+     - ``grt25.rst``
+   * - grt25d
+     - ``grt25/loop_region.patch``, 800 um square
+     - first global route, stopped on overflow
+     - +0.337 (loop, clock tree)
+     - n/a
+     - n/a
+     - 1,049
+     - n/a
+     - n/a
+     - n/a
+     - ``grt25.rst``
