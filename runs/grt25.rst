@@ -6,7 +6,7 @@ Route21 (``route21.rst``) missed setup at ss (-2.107 ns, the window's select-and
 Flow changes
 ------------
 
-- ``flow/clock_tree.tcl``: gates whose leaves come within 500 um of the trunk (250 um before) stand on the trunk and take a root's output. At 250 um, couple gates 0 and 1 of the window stood among their leaves, and their group drivers carried about 0.39 pF to leaves 1.6 mm away, so those leaves came out latest before any balancing (3.485 ns on route20c's tree). The loop's ``pend_q`` and ``wait2_q`` registers get their own leaves and groups under one region driver (``DINT_LOOP_TREE=0`` leaves them on the ungated leaves), and the builder prints the latest leaves of its first pass with their driver chains.
+- ``flow/clock_tree.tcl``: gates whose leaves come within 500 um of the trunk (250 um before) stand on the trunk and take a root's output. At 250 um, couple gates 0 and 1 of the window stood among their leaves, and their group drivers carried about 0.39 pF to leaves 1.6 mm away, so those leaves came out latest before any balancing (3.485 ns, from route20c's placement with the first-pass report added, in a session whose build folder was not kept). The loop's ``pend_q`` and ``wait2_q`` registers get their own leaves and groups under one region driver (``DINT_LOOP_TREE=0`` leaves them on the ungated leaves), and the builder prints the latest leaves of its first pass with their driver chains.
 - ``flow/antenna.tcl``: slew and capacitance are repaired at global routing with margins of 35% and 30% (20% and 20% before).
 - The loop region (trials grt25b to grt25d only, kept as ``grt25/loop_region.patch`` against commit 8619887 and not in the flow): through global placement the loop's 912 registers (``pend_q``, ``wait2_q``, ``onehot_q``, ``row_q`` of every couple) and the 12,215 window cells in the fan-in of ``pend_q`` and ``wait2_q`` are held in a square region; the region is removed before scan stitching and legalization, so the clock tree and the later stages see none.
 
@@ -100,7 +100,7 @@ Grt25b's placement, drawn by ``flow/report.tcl`` and ``flow/image.py`` as ``make
 
 The larger squares halved the overflow but did not remove it: 187 and 143 congestion regions, nearly all within 250 um of the square's centre (x = 2,500 to 3,000 um, y = 1,000 to 1,500 um), most on ``u_asm/u_win`` nets, with the overflow on met3 (576 and 564) and met4 (387 and 436). Grt25a needed 21 of the 30 extra iterations to reach none. So the square spreads the loop's cells evenly but not the wiring of the logic that every couple reaches, which the placer gathers at its centre. The flow keeps no region, and grt25c and grt25d were stopped at their first global route; what the square would gain as routed was not measured.
 
-Grt25b's first commit (aa59e30, with the 700 um square in the flow) passed ``.ci/run`` on a clean clone with an empty HOME in 1,609 s (8 of 8 steps).
+The flow with the patch and the 700 um square, as a commit of a branch that was not merged, passed ``.ci/run`` on a clean clone with an empty HOME in 1,609 s (8 of 8 steps).
 
 What failed or went unchecked
 -----------------------------

@@ -788,7 +788,7 @@ Every run that decided something, in order. Slacks are at ss with 5% OCV and the
      - n/a
      - ``grt25.rst``
    * - grt25b
-     - aa59e30 (``grt25/loop_region.patch`` with a 700 um square)
+     - ``grt25/loop_region.patch``, 700 um square
      - first global route, stopped on overflow
      - +0.005 (loop, clock tree)
      - n/a
