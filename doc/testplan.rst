@@ -35,7 +35,7 @@ Bench runs
    * - ``malformed``
      - Early tag beats, extra beats, invalid tags, idle-limit gaps just below and above several limits, ``CTRL.ENABLE`` cleared during a burst, and the interrupt bits. Then, each from its own ``rst_n`` and on lane 0, lane 1 and both, beats on consecutive ``rxclkN`` edges: runs of 12 to 60 tag beats, and 24 and 48 repeats of a tag beat with one or two LLRs, ahead of complete bursts, with the run's tag beats refused (entry 20) or truncating (entries 1 and 0 in turn). Each ends with every counter read back and a commit of entries 0 and 1, which fails if a dropped burst is still counted in flight. ``+test=lane_flood`` runs this phase alone.
    * - ``storage``
-     - The store filled with credit withheld until a burst overflows, then two long bursts completing together followed by short bursts.
+     - The store filled with credit withheld until a burst overflows, then two long bursts completing together followed by short bursts. Then a burst of exactly one page (rate 1/2, N = 80, L = 320) on lane 0 retires while lane 1 holds pages 0 and 1 in an open burst, after a burst of two pages on lane 0 has left page 1 in the second place of lane 0's page list. ``STATUS`` must then count 62 free pages, and the open burst must come out intact once its last LLRs arrive.
    * - ``registers``
      - Reset values, access types, every ``apb_pslverr`` case, each commit rule broken once, and the counter and interrupt clears.
 
@@ -127,6 +127,10 @@ Mutants
      - Equivalent. The APB side changes ``csr_strb`` only at the ``pclk`` edge at which ``csr_req`` rises, and the core sees the request through a two-flop synchronizer. In the cycle before the capture, ``csr_strb`` therefore already holds the new value, which the mutant has loaded, and it stays so while the request is high. ``access_strb`` is read only in the decode cycle (``write_ok``, ``access_error``).
 
 The packer of commit 11927fa changed the control draw. Of its mutants, 102 (``dint_pack``: ``resolve`` inverted in the choice of ``tag_now``) drops a truncated burst under the wrong entry and is caught by ``malformed``, whose commit after the truncating runs is refused. Survivor 103 (``dint_pack``: ``spare_last`` inverted in ``spare_keep``) is equivalent. The spare word register fills only while lane 1's head word waits for lane 0's write to the same macro, which lasts at most two cycles, and the only word that can follow within them is the burst's last. A cancel acts on the open burst, and by the time another burst is open and can be cancelled, the spare has been written. The other survivors are 5, 13, 14 and the ``access_strb`` mutant above, now numbered 95.
+
+A fault outside the draw is caught by the last phase of ``storage``: in ``dint_asm_load``, the carry of ``length_less`` set, so that the page count of a burst is L/320 rounded down plus one, in place of L/320 rounded up. The two differ only when L is a whole number of pages. The page scan then marks the stale page number in the next place of the page map, which the specification leaves undefined, and that page returns to the free map with the burst's own. In the phase, ``STATUS`` reads 63 free pages in place of 62, and the open burst, whose page 1 is freed and then taken again for its third page, comes out with couples that differ from the model (the run fails at its couple 0).
+
+``tests/faults/run.sh`` (in CI) keeps this fault and any other listed in ``tests/faults/faults.txt`` in the test: it builds the top-level bench on the RTL and on a copy with the fault, with behavioural models of the clock gate, the inverter cell and the macros, and passes only when the fault's run passes on the RTL and fails on the fault. Its bad input, ``tests/cases/faults_not_caught.txt``, holds a fault that changes nothing (the operands of the sum swapped), which the script reports as not caught, and a line whose text does not match the file, which it reports as not matching; with that list the script fails (run once, exit 1).
 
 Formal proof of the ingest path
 -------------------------------

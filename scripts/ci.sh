@@ -49,6 +49,7 @@ done
   run function signoff run signoff/dint.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
   run model make -j 8 model
   run formal tests/formal/run.sh build/formal
+  run faults tests/faults/run.sh build/faults
 ) &
 function_checks=$!
 
@@ -81,7 +82,7 @@ wait "$function_checks" "$flow"
 # results in a fixed order, each with the end of its log
 passed=0
 failed=0
-for name in lint function model formal global-placement early placement floorplan; do
+for name in lint function model formal faults global-placement early placement floorplan; do
   echo
   if [ -f "$logs/$name.status" ]; then
     read -r status seconds < "$logs/$name.status"

@@ -2266,6 +2266,7 @@ module dint_tb;
 
   task automatic run_storage();
     entry_t long_entry;
+    entry_t one_page;
     int page_llrs;
     deadline = 2.0e6;
     power_on();
@@ -2318,6 +2319,27 @@ module dint_tb;
     if (lane_model[0].overflow + lane_model[1].overflow != 1) fail("a burst was dropped in the mixed-length case");
     check_counters();
     check_idle("after the mixed-length case");
+
+    // a burst of exactly one page retires while another burst is open. Lane 0's page list still names
+    // page 1 in its second place, from a burst of two pages on an empty store; lane 1's open burst then
+    // holds pages 0 and 1, and the burst of one page takes page 2. Only page 2 may return.
+    one_page = dint_tb_entry::legal(2, page_llrs / 4, 0, 0, 0);
+    if (int'(one_page.l) != page_llrs) fail($sformatf("the one-page entry has %0d LLRs, not %0d", one_page.l, page_llrs));
+    commit(3, one_page);
+    commit(4, dint_tb_entry::legal(2, page_llrs / 4 + 20, 0, 0, 0));
+    queue_burst(0, 4, 0);
+    quiesce();
+    queue_tag(1, 6'd0);
+    queue_llrs(1, page_llrs + 80, 0);
+    wait_lane(1);
+    core_cycles(20);
+    queue_burst(0, 3, 0);
+    quiesce();
+    reg_check(REG_STATUS, status_value(1'b0, PAGES - 2), "STATUS after a burst of one whole page, with a burst open");
+    queue_llrs(1, int'(long_entry.l) - page_llrs - 80, 0);
+    quiesce();
+    check_counters();
+    check_idle("after the burst of one whole page");
   endtask
 
   task automatic run_registers();

@@ -35,13 +35,13 @@ Every layout figure below is route21's unless another run is named, and the benc
 | DRC, LVS | clean | DRC: pass (3 of 3, 2,470 s). LVS: pass (11 of 11) | route21 |
 | Static IR drop | 3% per rail | 0.911 mV on VDD and 0.882 mV on VSS (0.05%), fed from the met5 pins; an estimate, since it rests on the macros' estimated power | route21 |
 | Power on the workload | reported | 138.0 mW, func at tt; the macros' share, from their typical Liberty and 6 mW a macro set in the sign-off configuration, makes it an estimate | route21 |
-| Gate simulation, equivalence, crossings, structure | pass | pass (24 of 24, 6 of 6, 11 of 11, 7 of 7) | route21 |
+| Gate simulation, equivalence, crossings, structure | pass | pass (24 of 24, 6 of 6, 11 of 11, 7 of 7), with the bench before the one-page phase of `storage`; with that phase, the twelve runs pass on the synthesized netlist of the head from three random starts and from all ones (`signoff run --only gatesim`, whose final-netlist item needs a routed layout and was not run) | route21; head's synthesis |
 | rtl check | pass | pass | route21 |
 | Scan shift, every chain | pass | pass on the final netlist, all eight chains | route21 |
 | Four-state after reset | no unknown control output | pass on the final netlist | route21 |
 | Hand-off views read back | pass | LEF (172 pins), two SDC and three Liberty models pass (646 arcs a corner, largest difference 0.6 ps); the committed views equal route21's built ones (`signoff run --only rebuilt`) | route21 |
 | Coverage | 90% of lines and branches | 98.8% of lines (1,306 of 1,322), 99.0% of branches (509 of 514); the spare word register of the packers is not reached by the bench (below) | bench at the head |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; the five survivors are equivalent, with their reasons in `doc/testplan.rst` | bench at the head |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20; the five survivors are equivalent, with their reasons in `doc/testplan.rst`. The one-line fault of `tests/faults/faults.txt` (the page count of `dint_asm_load`) is caught by the last phase of `storage` (`tests/faults/run.sh`) | bench at the head |
 
 ## What is closed and what is open
 
@@ -78,10 +78,11 @@ The project needs the `signoff` command, Verilator, Yosys with read_slang, Symbi
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks (`scripts/ci.sh`): `signoff run --only lock,design,bench,mutants,coverage`, the model gate and the ingest proof (`tests/formal/run.sh`) beside the flow, synthesis through detailed placement, `signoff run --early` on the globally placed database, and the placement check on the placed one, each step with its log in `build/ci` |
+| `make ci` | the landing checks (`scripts/ci.sh`): `signoff run --only lock,design,bench,mutants,coverage`, the model gate, the ingest proof (`tests/formal/run.sh`) and the fault bench (`tests/faults/run.sh`) beside the flow, synthesis through detailed placement, `signoff run --early` on the globally placed database, and the placement check on the placed one, each step with its log in `build/ci` |
 | `make place-global` | synthesis, floorplan and global placement alone, as CI's early check uses it |
 | `make bench` | the twelve bench runs on the RTL through `signoff` |
 | `tests/formal/run.sh` | the proof that lane 1's word waits at most two cycles and that no packer's word queue overflows, with its bad-input case, in SymbiYosys |
+| `tests/faults/run.sh` | the top-level bench on the RTL and on a copy with each one-line fault of `tests/faults/faults.txt`; passes when the fault's bench run passes on the RTL and fails on the fault (bad input: `tests/cases/faults_not_caught.txt`) |
 | `tests/unit/run.sh` | the unit benches of the packer, page manager, lane, waveform table and ingest path with Verilator, outside CI |
 | `make -j12 model` | the window sweep at depths 8 to 32 and the storage model |
 | `make place` | ORFS synthesis, floorplan and placement into `build/flow` |
@@ -105,7 +106,7 @@ The split of the window loop's worst path into clock-to-output, cells, wires and
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top-level testbench |
 | `model/` | the reference model, the window sweep and the storage model |
-| `tests/` | window cases from the sweep, unit benches, the scan shift and four-state benches, and the bad-input case of each own check |
+| `tests/` | window cases from the sweep, unit benches, the scan shift and four-state benches, the one-line faults that the bench must catch with their bench script, and the bad-input case of each own check |
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's copy |
 | `flow/` | ORFS settings and the block's Tcl for floorplan, macros, pins, fences, taps, power grid, scan and clock |
 | `scripts/` | the placement check, the scan shift, four-state and clock tree checks, and the CI script |
